@@ -108,8 +108,10 @@ set parent_width [to_micron [[$parent getMaster] getWidth]]
 set parent_box [place_at $parent [expr {$core_width - $parent_width}] 0 MX]
 set band_top [expr {max([lindex $mask_box 3], [lindex $parent_box 3]) + $band_channel}]
 
-# bank array: five facing pairs, upper R0 and lower MX, 80 um channel inside a pair, 15 um back to back between pairs
-set bank_channel 80.0
+# bank array: five facing pairs, upper R0 and lower MX, 96 um channel inside a pair, 15 um back to back between pairs;
+# at 80 um the fenced channels still overflowed Metal3 at their mouths (run grt-2), and the array now reaches to
+# within a few rows of the north edge
+set bank_channel 96.0
 set back_gap 15.0
 set banks [lreverse [macros_of RM_IHPSG13_1P_64x64_c2_bm_bist]]
 if {[llength $banks] != 10} {
@@ -148,15 +150,39 @@ if {[lindex $box2 1] < $band_top} {
   error "the flag stack reaches down to [lindex $box2 1] um, into the south band"
 }
 
-# back-to-back gaps carry power only
-foreach gap $back_gaps {
-  lassign $gap x1 y1 x2 y2
-  odb::dbBlockage_create $block [micron [expr {$margin_x + $x1}]] [micron [expr {$margin_y + $y1}]] \
-    [micron [expr {$margin_x + $x2}]] [micron [expr {$margin_y + $y2}]]
-}
-
 # rows stop 2 um short of every macro
 cut_rows -halo_width_x 2 -halo_width_y 2
+
+# back-to-back gaps carry power only, so their rows are cut out; a placement blockage would do the same for the
+# placer, but the global placer also counts every blockage against each channel fence (flow/channels.tcl)
+foreach gap $back_gaps {
+  lassign [lmap value $gap {micron $value}] x1 y1 x2 y2
+  set x1 [expr {$x1 + [micron $margin_x]}]
+  set x2 [expr {$x2 + [micron $margin_x]}]
+  set y1 [expr {$y1 + [micron $margin_y]}]
+  set y2 [expr {$y2 + [micron $margin_y]}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set west [expr {($x1 - $left) / $step}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_w $site $left $y $orient HORIZONTAL $west $step
+    }
+    set east_start [expr {$left + (($x2 - $left + $step - 1) / $step) * $step}]
+    set east [expr {($right - $east_start) / $step}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_start $y $orient HORIZONTAL $east $step
+    }
+  }
+}
 
 # macro legality: inside the core and apart
 set boxes {}

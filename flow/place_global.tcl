@@ -11,13 +11,25 @@ foreach port {scan_en scan_mode} {
 # a first placement without pins orders the pins within their edges, then the real one; routability-driven
 # placement tripled this step (12 against 4 minutes) for the same slack and area, so the channels are judged at
 # global routing instead
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+# with the channel fences the placer stopped on divergence (GPL-0307) at its default step bound of 1.05
+source flow/channels.tcl
+global_placement -skip_io -density $::env(PLACE_DENSITY) -max_phi_coef 1.03
 source flow/pins.tcl
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -max_phi_coef 1.03
+foreach entry $channel_regions {
+  lassign $entry region group
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # chains by placement, then electrical repair with the chains in
 source flow/stitch.tcl
 estimate_parasitics -placement
+
+# the scan controls are constants in every mode, so repair would leave their nets unbuffered; they are freed for
+# the electrical repair alone
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
 repair_design
 global_connect
 

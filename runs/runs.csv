@@ -12,3 +12,5 @@ cts-1,clock tree and repair,0.009,0.0,0.046,not run,not run,976782,56.2,rtl f1fe
 grt-0a,global route failed,,,,5914,not run,1064643,58.7,tree of commit 0dc7a66; adjustments 0.65 0.5 0.15 and 50 rounds (35 min); reporting stopped on a number format error
 grt-0b,global route failed,,,,5080,not run,1064643,58.7,as grt-0a with 0.3 on every layer (33 min)
 grt-1,global route failed,-10.846,-691.6,-0.371,7314,not run,976782,56.2,tree of cts-1; 0.3 on every layer and 20 rounds (8 min); 3755 of 3838 overflowing gcells on the bank array; F0/F1 and south channels clear
+grt-2a,global route (no clock tree),0.243,0.0,-0.402,5366,not run,865198,53.0,placement of place-3 (rebuilt the same) routed without the clock and nets over 200 pins; scratch script; reference for grt-2
+grt-2,global route (no clock tree),-0.035,0.0,-0.334,94,not run,874543,53.3,channels fenced during global placement (flow/channels.tcl); back-gap rows cut instead of blockages; max_phi_coef 1.03; 80 um channels; WNS and hold from detailed placement

@@ -49,7 +49,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }]
     if {[llength $inputs]} {
       if {$inputs ne [list "scan_in\[$chain\]"]} {
-        set reason "reaches input port $inputs"
+        set reason "reaches input port [join $inputs]"
       }
       break
     }
@@ -60,7 +60,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set iterm [lindex $drivers 0]
     set inst [$iterm getInst]
-    set name [$inst getName]
+    set name [string map {\\ ""} [$inst getName]]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {[dict exists $visited $name]} {
@@ -77,7 +77,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
       set first $name
       incr length
-      dict set chained $name $chain
+      dict set chained [$inst getName] $chain
       set next [$inst findITerm SCD]
     } elseif {[regexp {^sg13g2_(buf_\d+|dlygate4sd\d_\d+|inv_\d+)$} $master]} {
       if {[string match *inv* $master]} {

@@ -33,7 +33,7 @@ if [ $traced -ne 0 ] || ! grep -q '^SCAN traced' "$work/trace.log"; then
 fi
 lengths=$(awk '{printf "+length%d=%d +inverted%d=%d ", $1, $2, $1, $3}' "$work/chains.txt")
 
-# Every register output gets 100 ps, because with zero-delay cells Icarus can update a register's Q before a
+# every register output gets 100 ps, because with zero-delay cells Icarus can update a register's Q before a
 # register further down the clock tree sees the same edge, and that register then loses its bit.
 sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' "$cells/sg13g2_stdcell.v" > "$work/sg13g2_stdcell_q_delay.v"
 delayed=$(grep -c 'buf #0.1 (Q' "$work/sg13g2_stdcell_q_delay.v")

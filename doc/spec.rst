@@ -283,8 +283,9 @@ Zone                Contents
 ==================  =================================================================================================
 Parser              west edge beside the input pins
 Bank array          B0 to B9 as five facing pairs west of centre, upper bank R0 with pins down, lower bank MX with
-                    pins up, an 80 um channel between them for the read registers, the point-data registers,
-                    write fan-out, wrapper multiplexers and hold buffers, pairs back to back
+                    pins up, a 96 um channel between them for the read registers, the point-data registers,
+                    write fan-out, wrapper multiplexers and hold buffers, pairs back to back across 15 um gaps
+                    that hold no rows
 Window and lanes    centre, beside the channel exits, with the test access port and BIST at its north edge
 Flags and linker    F0 to F2 stacked at the east edge, F0 R0 and F1 MX facing across a 120 um channel, F2 R0 above
                     the linker logic, and a strip west of the stack for the vertical clock trunk
@@ -294,7 +295,10 @@ South band          M0 at the southwest corner and P0 at the southeast, MX with 
 ==================  =================================================================================================
 
 Macros keep R0 or MX, because their pins sit on one long edge in Metal2, and every pin edge faces logic across a
-channel of at least 40 um. Inputs are on the west edge, outputs on the south edge between M0 and P0, and test pins on
+channel of at least 40 um. The banks close Metal1 to Metal4, so a net between two bank channels must run round an end
+of the array. Each bank channel is therefore fenced during global placement to the cells of its own pair: those on
+the banks' nets, the registers that capture a bank's output, and logic wholly between the two. The fences are lifted
+before repair, so that repair and hold cells can still be placed beside the bank pins. Inputs are on the west edge, outputs on the south edge between M0 and P0, and test pins on
 the north edge, with ``clk`` and ``rst_n`` at the northeast corner. Signals use Metal1 to Metal5. The grid has
 standard-cell rails on Metal1, horizontal Metal5 straps, vertical TopMetal1 straps and Metal5 stripes across each
 macro's Metal4 supply pins. The chip's TopMetal2 strap pair drops five taps a rail onto the TopMetal1 straps at

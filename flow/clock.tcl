@@ -36,10 +36,11 @@ proc extent {boxes} {
     [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
 }
 
-# a clock buffer at x, y (um) from net input to a new net of its own name
+# a clock buffer at x, y (um) from net input to a new net of the given name; the buffer takes the name with _buffer,
+# since a Verilog module cannot hold a net and an instance of one name
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input

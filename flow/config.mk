@@ -50,3 +50,7 @@ export GRT_ADJUST_METAL2 := 0.3
 export GRT_ADJUST_METAL3 := 0.3
 export GRT_ADJUST_UPPER := 0.3
 export GRT_ITERATIONS := 20
+
+# detailed routing
+export DRT_ITERATIONS := 64
+export ANTENNA_ROUNDS := 3

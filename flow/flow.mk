@@ -7,7 +7,8 @@ COMMON := flow/lib.tcl
 ROADS := $(COMMON) flow/setup.tcl $(wildcard flow/sdc/*.sdc) /opt/signoff/sdc.tcl
 KIT_VARS := PLATFORM_DIR SRAM_DIR MACROS DONT_USE FLOW_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: synth floorplan scan grid place-global place ci-flow check-floorplan paths image clock cts clock-report route-global congestion
+.PHONY: synth floorplan scan grid place-global place ci-flow check-floorplan paths image clock cts clock-report route-global congestion \
+  route-detail finish gds final signoff
 
 synth:
 	@$(STAGE) synth $(RESULTS)/1_synth.v -files $(COMMON) flow/synth.tcl flow/sdc/func.sdc $(RTL_FILES) \
@@ -27,7 +28,7 @@ grid: scan
 	  -vars $(KIT_VARS) -- $(OPENROAD) flow/grid.tcl
 
 place-global: grid
-	@$(STAGE) place-global $(RESULTS)/3_1_global.odb -after grid -files $(ROADS) flow/place_global.tcl flow/pins.tcl flow/stitch.tcl \
+	@$(STAGE) place-global $(RESULTS)/3_1_global.odb -after grid -files $(ROADS) flow/place_global.tcl flow/channels.tcl flow/spares.tcl flow/pins.tcl flow/stitch.tcl \
 	  -vars PLACE_DENSITY $(KIT_VARS) -- $(OPENROAD) flow/place_global.tcl
 
 place: place-global
@@ -76,3 +77,23 @@ route-global: cts
 # overflowing gcells red
 congestion:
 	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/reports/5_1_grt.gcells $(FLOW_BUILD)/reports/5_1_grt.png
+
+route-detail: route-global
+	@$(STAGE) route-detail $(RESULTS)/5_2_route.odb -after route-global -files $(ROADS) flow/route_detail.tcl flow/decap.tcl \
+	  -vars DRT_ITERATIONS ANTENNA_ROUNDS $(KIT_VARS) -- $(OPENROAD) flow/route_detail.tcl
+
+finish: route-detail
+	@$(STAGE) finish $(RESULTS)/6_final.odb -after route-detail -files $(ROADS) flow/finish.tcl \
+	  -vars $(KIT_VARS) -- $(OPENROAD) flow/finish.tcl
+
+# the layout: cells and macros streamed from the final DEF, then density fill
+gds: finish
+	@$(STAGE) gds $(RESULTS)/6_final.gds -after finish -files flow/gds.py flow/fill.py \
+	  -vars PLATFORM_DIR SRAM_DIR -- bash -c 'GDS_DEF=$(RESULTS)/6_final.def GDS_OUT=$(RESULTS)/6_1_merged.gds $(PYTHON_EXE) flow/gds.py && \
+	    FILL_IN=$(RESULTS)/6_1_merged.gds FILL_OUT=$(RESULTS)/6_final.gds $(PYTHON_EXE) flow/fill.py'
+
+final: gds
+
+# the whole sign-off on the final layout
+signoff: final
+	signoff run signoff/$(DESIGN).toml

@@ -8,19 +8,24 @@ foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $port] getNet] getName] -buffer_name ${port}_input
 }
 
-# a first placement without pins orders the pins within their edges, then the real one; routability-driven
-# placement tripled this step (12 against 4 minutes) for the same slack and area, so the channels are judged at
-# global routing instead
-# with the channel fences the placer stopped on divergence (GPL-0307) at its default step bound of 1.05
-source flow/channels.tcl
-global_placement -skip_io -density $::env(PLACE_DENSITY) -max_phi_coef 1.03
+# a first placement without pins orders the pins within their edges, then the real one with the channel fences;
+# routability-driven placement tripled this step (12 against 4 minutes) for the same slack and area
+global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins.tcl
+
+# with fences the placer stops on divergence (GPL-0307): the fenced channels settle while the rest still spreads.
+# The first placement diverged even at a step bound of 1.03, so the fences come in only here, where the cells start
+# spread, and the bound is 1.03 as the placer suggests
+source flow/channels.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -max_phi_coef 1.03
 foreach entry $channel_regions {
   lassign $entry region group
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+
+# spare-cell groups in the free space that the placement left
+source flow/spares.tcl
 
 # chains by placement, then electrical repair with the chains in
 source flow/stitch.tcl

@@ -129,3 +129,29 @@ report_stage 5_1_grt 0
 if {$overflow(whole block) > 0} {
   error "global routing left an overflow of $overflow(whole block)"
 }
+
+# repair on the global routes' parasitics, the moved cells' routes redone incrementally
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+detailed_placement
+global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+
+# antenna diodes on the global routes
+repair_antennas -ratio_margin 30 -iterations 5
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "FLOW 5_1_grt repaired wns %.3f tns %.1f hold %.3f" $setup $total $hold]
+sta::redirect_file_begin [report_file 5_1_grt_repaired.timing]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 5 -digits 3
+sta::redirect_file_end
+write_guides [stage_file 5_1_grt.guide]
+save_stage 5_1_grt.odb

@@ -123,8 +123,25 @@ foreach stripe $stripes chain $ports {
     $input connect $net
   }
   set net [port_buffer $net "scan_in_buffer_$chain" $input]
+  # the chain ends on a flop with a working reset, so that scan_out is known after reset in functional mode
+  set order [concat $down $up]
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    set reset [[[lindex [lindex $order $last] end] findITerm RESET_B] getNet]
+    set tied 0
+    foreach iterm [$reset getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} break
+  }
+  if {$last < 0} {
+    error "chain $chain has no flop with a reset to end on"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
   set count 0
-  foreach unit [concat $down $up] {
+  foreach unit $order {
     foreach flop $unit {
       [$flop findITerm SCD] connect $net
       set q [$flop findITerm Q]

@@ -53,9 +53,23 @@ from = ["u_tap.*"]
 to = ["u_mbist.*"]
 reason = "the BIST start level crosses from tck to clk through a two-stage synchronizer"
 
+# the test access port's registers take tck straight from its pin, while in shift mode the scan ports' registers sit at
+# the end of the core tree behind the root mux, so the two groups of port registers are clocked about 2 ns apart
+[[timing.offset]]
+name = ["u_tap.*"]
+reason = "test access port registers on tck from the pin, apart from the core tree that clocks the scan chains in shift mode"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis, so the synthesized netlist has no chains"
+
+# power at the dense-scene workload; the chip's TopMetal2 strap pair taps each rail onto the TopMetal1 straps at
+# x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 at mid-height, and these ten taps are the only feed points (flow/grid.tcl
+# writes the same points to the build's power_sources.toml from the floorplan)
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal1", 230.448, 773.010], ["TopMetal1", 691.344, 773.010], ["TopMetal1", 1152.240, 773.010], ["TopMetal1", 1613.136, 773.010], ["TopMetal1", 2074.032, 773.010]]
+sources.VSS = [["TopMetal1", 244.448, 773.010], ["TopMetal1", 705.344, 773.010], ["TopMetal1", 1166.240, 773.010], ["TopMetal1", 1627.136, 773.010], ["TopMetal1", 2088.032, 773.010]]

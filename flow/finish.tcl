@@ -1,0 +1,27 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_stage 5_2_route.odb
+set block [ord::get_db_block]
+
+# the rest of the empty sites; decap went in before routing
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supplies
+
+# a Verilog module cannot hold a net and an instance of one name, so such a net takes _net
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "FLOW 6_final nets renamed apart from instances: $renamed"
+
+# the final views
+save_stage 6_final.odb
+write_verilog [stage_file 6_final.v]
+write_verilog -include_pwr_gnd [stage_file 6_final_pg.v]
+write_def [stage_file 6_final.def]
+report_stage 6_final 0

@@ -1,0 +1,45 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_stage 5_1_grt.odb
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+
+# decap before detailed routing, while the rows are still open; placed after routing it broke Metal1 spacing (M1.b)
+source flow/decap.tcl
+global_connect
+check_placement -verbose
+
+# detailed routing on Metal2 to Metal5, with the antenna repair that reroutes what it touches
+set route_arguments [list -output_drc [report_file 5_2_route.drc] -output_maze [stage_file 5_2_route.maze] \
+  -droute_end_iter $::env(DRT_ITERATIONS) -or_seed 1 -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_arguments
+set rounds 0
+while {[check_antennas -report_file [report_file 5_2_route.antenna]] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  remove_fillers
+  repair_antennas -ratio_margin 30
+  source flow/decap.tcl
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+set antennas [check_antennas -report_file [report_file 5_2_route.antenna]]
+
+# violations left by the router, from its own last report
+set violations 0
+if {[file exists [report_file 5_2_route.drc]]} {
+  set channel [open [report_file 5_2_route.drc]]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+puts "FLOW 5_2_route violations $violations antenna nets $antennas after $rounds antenna rounds"
+
+save_stage 5_2_route.odb
+report_stage 5_2_route 0
+if {$violations > 0} {
+  error "detailed routing left $violations violations"
+}

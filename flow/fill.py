@@ -1,0 +1,190 @@
+import json
+import os
+import resource
+import sys
+import time
+
+try:
+    import klayout.db as db
+except ImportError:
+    import pya as db
+
+
+def need(name):
+    value = os.environ.get(name, "")
+    if not value:
+        sys.exit(f"fill: {name} is not set")
+    return value
+
+
+in_path = need("FILL_IN")
+out_path = need("FILL_OUT")
+top_name = os.environ.get("FILL_TOP") or os.environ.get("DESIGN") or "noddy_clu"
+deck = os.path.join(need("PDK_ROOT"), "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json")
+with open(deck) as channel:
+    rule = json.load(channel)["drc_rules"]
+
+# The chip's TopMetal2 strap pair crosses the block at mid-height, so TopMetal2 fill keeps out of a band there.
+# The band's height is the integrator's to confirm; 100 um leaves room for two straps and their spacing.
+strap_band = float(os.environ.get("FILL_TM2_BAND", "100"))
+
+start = time.time()
+layout = db.Layout()
+layout.read(in_path)
+top = layout.cell(top_name)
+if top is None:
+    sys.exit(f"fill: no cell {top_name} in {in_path}")
+dbu = layout.dbu
+die_index = layout.find_layer(189, 4)
+die = top.dbbox_per_layer(die_index) if die_index is not None else db.DBox()
+if die.empty():
+    sys.exit("fill: the top cell has no outline on 189/4")
+die_area = die.width() * die.height()
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def shapes(layer, where, depth=0):
+    index = layout.find_layer(*layer)
+    if index is None:
+        return db.Region()
+    iterator = db.RecursiveShapeIterator(layout, top, index, where, False)
+    iterator.min_depth = depth
+    iterator.unselect_cells(macro_cells)
+    return db.Region(iterator)
+
+
+# Macros are every placed cell that is not from the standard-cell library or a via. Their own shapes are never
+# read: on a layer that a macro uses, its outline grown by the largest keep-out distance is kept out as a whole.
+macros = []
+for instance in top.each_inst():
+    name = instance.cell.name
+    if not name.startswith("sg13g2_") and not name.startswith("VIA_"):
+        macros.append(instance)
+macro_cells = sorted({instance.cell_index for instance in macros})
+
+# Each entry: fill layer, pattern sizes as (width, height, space) from the kit's rule file, the layers to keep
+# away from with their distances, whether the cells' outlines are kept out, and the drawing layer whose use by a
+# macro keeps the fill off that macro.
+margin = 0.01
+specs = [
+    dict(name="Activ", fill=(1, 22), drawing=(1, 0), outlines=True,
+         patterns=[(rule["AFil_size_x"], rule["AFil_size_y"], rule["AFil_space"]),
+                   (2 * rule["AFil_a1"], 2 * rule["AFil_a1"], rule["AFil_BigSmall_space"])],
+         keep=[((1, 0), rule["AFil_c1"]), ((5, 0), rule["AFil_c"]), ((6, 0), rule["AFil_c"]),
+               ((31, 0), rule["AFil_d"]), ((32, 0), rule["AFil_d"]), ((26, 0), rule["AFil_e"]),
+               ((46, 21), rule["AFil_i"]), ((1, 23), 0.0)]),
+    dict(name="GatPoly", fill=(5, 22), drawing=(5, 0), outlines=True,
+         patterns=[(rule["GFil_size_x"], rule["GFil_size_y"], rule["GFil_space"])],
+         keep=[((1, 0), rule["GFil_d"]), ((5, 0), rule["GFil_d"]), ((6, 0), rule["GFil_d"]),
+               ((14, 0), rule["GFil_d"]), ((7, 21), rule["GFil_d"]), ((28, 0), rule["GFil_d"]),
+               ((31, 0), rule["GFil_e"]), ((32, 0), rule["GFil_e"]), ((26, 0), rule["GFil_f"]),
+               ((1, 22), rule["GFil_d"]), ((5, 23), 0.0)]),
+]
+for number, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
+    specs.append(dict(name=name, fill=(number, 22), drawing=(number, 0), outlines=False,
+                      patterns=[(rule["MFil_size_x"], rule["MFil_size_y"], rule["MFil_space"]),
+                                (rule["MFil_a_w"], rule["MFil_a_w"], rule["MFil_space"])],
+                      keep=[((number, 0), rule["MFil_c"]), ((26, 0), rule["MFil_d"]), ((number, 23), 0.0),
+                            ((number, 24), 0.0), ((160, 0), 0.0)]))
+for number, name, prefix in ((126, "TopMetal1", "TM1Fil"), (134, "TopMetal2", "TM2Fil")):
+    specs.append(dict(name=name, fill=(number, 22), drawing=(number, 0), outlines=False,
+                      patterns=[(rule[f"{prefix}_size_x"], rule[f"{prefix}_size_y"], rule[f"{prefix}_space"]),
+                                (rule[f"{prefix}_a"], rule[f"{prefix}_a"], rule[f"{prefix}_space"])],
+                      keep=[((number, 0), rule[f"{prefix}_c"]), ((26, 0), rule[f"{prefix}_d"]),
+                            ((number, 23), 0.0), ((number, 24), 0.0), ((160, 0), 0.0)]))
+
+tile_target = um(250.0)
+for spec in specs:
+    layer_start = time.time()
+    fill_index = layout.layer(*spec["fill"])
+    patterns = [(um(width), um(height), um(space + margin)) for width, height, space in spec["patterns"]]
+    width, height, space = patterns[0]
+    pitch_x = width + space
+    pitch_y = height + space
+    reach = um(max(distance for layer, distance in spec["keep"]) + margin) + 1
+
+    # fill stays half a spacing inside the die, so that a neighbour's fill or wiring keeps its distance
+    inset = space // 2
+    die_box = die.to_itype(dbu)
+    area = db.Region(die_box.enlarged(-inset, -inset))
+    if spec["name"] == "TopMetal2":
+        middle = (die_box.bottom + die_box.top) // 2
+        area -= db.Region(db.Box(die_box.left, middle - um(strap_band / 2), die_box.right, middle + um(strap_band / 2)))
+    macro_outlines = db.Region([instance.bbox() for instance in macros])
+    blocked_macros = db.Region()
+    for instance in macros:
+        for layer, distance in spec["keep"]:
+            index = layout.find_layer(*layer)
+            if index is not None and not instance.cell.bbox_per_layer(index).empty():
+                blocked_macros.insert(instance.bbox().enlarged(reach))
+                break
+
+    # tiles start in the middle of a pattern gap, so a box never crosses a tile edge and boxes of the second
+    # pattern keep half a spacing from the edge on either side
+    columns = max(1, tile_target // pitch_x)
+    rows = max(1, tile_target // pitch_y)
+    origin_x = die_box.left + inset
+    origin_y = die_box.bottom + inset
+    boxes = 0
+    fill_area = 0
+    for tile_x in range(die_box.width() // (columns * pitch_x) + 1):
+        for tile_y in range(die_box.height() // (rows * pitch_y) + 1):
+            tile = db.Box(origin_x + tile_x * columns * pitch_x - space // 2,
+                          origin_y + tile_y * rows * pitch_y - space // 2,
+                          origin_x + (tile_x + 1) * columns * pitch_x - space // 2,
+                          origin_y + (tile_y + 1) * rows * pitch_y - space // 2)
+            inner = tile.enlarged(-(space // 2), -(space // 2))
+            allowed = area & db.Region(inner)
+            if allowed.is_empty():
+                continue
+            search = tile.enlarged(reach + max(pitch_x, pitch_y), reach + max(pitch_x, pitch_y))
+            if spec["outlines"]:
+                allowed -= shapes((189, 4), search, 1)
+                allowed -= macro_outlines
+            allowed -= blocked_macros
+            if allowed.is_empty():
+                continue
+
+            # only shapes near what is left are read and sized; a tile over an SRAM would otherwise flatten the
+            # whole array
+            probe = allowed.sized(reach)
+            keep = db.Region()
+            for layer, distance in spec["keep"] + [(spec["fill"], spec["patterns"][0][2])]:
+                found = shapes(layer, probe)
+                if not found.is_empty():
+                    keep += found.sized(um(distance + margin)) if distance > 0 else found
+            allowed -= keep
+            if allowed.is_empty():
+                continue
+
+            placed = db.Region()
+            for pattern_width, pattern_height, pattern_space in patterns:
+                step_x = pattern_width + pattern_space
+                step_y = pattern_height + pattern_space
+                first_x = (inner.left - origin_x) // step_x
+                first_y = (inner.bottom - origin_y) // step_y
+                last_x = (inner.right - origin_x) // step_x
+                last_y = (inner.top - origin_y) // step_y
+                candidates = db.Region()
+                for column in range(first_x, last_x + 1):
+                    x = origin_x + column * step_x
+                    for row in range(first_y, last_y + 1):
+                        y = origin_y + row * step_y
+                        candidates.insert(db.Box(x, y, x + pattern_width, y + pattern_height))
+                chosen = candidates.inside(allowed)
+                placed += chosen
+                allowed -= chosen.sized(pattern_space)
+            top.shapes(fill_index).insert(placed)
+            boxes += placed.count()
+            fill_area += placed.area()
+
+    line = (f"fill: {spec['name']:9} {boxes:8d} boxes, {100 * fill_area * dbu * dbu / die_area:5.1f}% of the die, "
+            f"{time.time() - layer_start:5.1f} s")
+    print(line, flush=True)
+
+layout.write(out_path)
+memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
+print(f"fill: wrote {out_path} in {time.time() - start:.0f} s, {memory:.0f} MB at most")

@@ -339,6 +339,79 @@ def case_exhaustion():
     return beats, check, "snow at core threshold 0 behind two signs, three quiet frames, status read"
 
 
+# label exhaustion with border points
+
+HUB_SPOKES = [(15, 13, 0), (15, -6, 11), (15, -6, -11)]
+
+
+def hub_grid(columns, lead, probe_column):
+    # Every dim hub at 6.2 m has three bright points 20 units away and farther out, whose radius reaches the hub
+    # while the hub's own radius falls just short of them, so each bright point is a core point of its own and
+    # the hub is noise. That takes a label for three slots in four at core threshold 1.
+    grid = [[None] * scenes.RINGS for _ in range(columns)]
+    hub = 0
+    for column in range(lead, columns - 1, 2):
+        for pair in range(scenes.RINGS // 2):
+            centre = (310, 0, 50 * (hub % 256) - 6400)
+            hub += 1
+            grid[column][2 * pair + 1] = (centre, 5, "hub")
+            spokes = ((column, 2 * pair), (column + 1, 2 * pair), (column + 1, 2 * pair + 1))
+            for (spoke_column, spoke_ring), offset in zip(spokes, HUB_SPOKES):
+                grid[spoke_column][spoke_ring] = (tuple(a + b for a, b in zip(centre, offset)), 100, "bright")
+
+    # A chain at 200 m in ring 61, one point every four columns, keeps its label from the first column on. The
+    # probe at 188 m in ring 62 links to the chain point above it and to a point in ring 63 two columns back,
+    # both 600 units away, which is inside their radius and outside its own.
+    for column in range(probe_column % 4, columns, 4):
+        grid[column][61] = ((10000, 300 * (((column - probe_column) // 4) % 2), 0), 100, "chain")
+    grid[probe_column][62] = ((9400, 0, 0), 100, "probe")
+    grid[probe_column - 2][63] = ((10000, 0, 0), 100, "late core")
+    return grid
+
+
+def case_overflow():
+    # The late core point is linked in the last slot of a column whose sweep label is 511, while no label is
+    # free, so it takes the overflow label and no retirement in its own slot can free one.
+    probe_column = 17
+    grid = hub_grid(36, 3, probe_column)
+    beats = [
+        scenes.write(model.REG_CORE_THRESHOLD, 1),
+        scenes.write(model.REG_RADIUS_FLOOR, 3),
+        scenes.write(model.REG_RADIUS_SLOPE, 255),
+    ]
+    beats += scenes.frame_beats(grid)
+    names = frame_slot_names([grid])
+
+    def check(result):
+        frame = result.frames[0]
+        classes = collections.Counter(slot["class"] for slot, name in zip(result.slots, names) if name == "hub")
+        require(set(classes) == {model.CLASS_NOISE}, f"hubs are {dict(classes)}")
+        require(end_words(result)[0] >> 28 & 1, "labels never ran out")
+
+        # border points whose first linked core neighbor is earlier and holds the overflow label, while a later
+        # linked core neighbor, earlier than the point itself, holds a label
+        shadowed = []
+        for slot in result.slots:
+            if slot["class"] != model.CLASS_BORDER:
+                continue
+            column, ring = slot["column"], slot["ring"]
+            link = model.count_slot(frame, column, ring)["link"]
+            linked = []
+            for k, (dc, dr) in enumerate(model.WINDOW):
+                other = column + dc, ring + dr
+                if link >> k & 1 and 0 <= other[0] < len(grid) and 0 <= other[1] < scenes.RINGS:
+                    neighbor = result.slots[other[0] * scenes.RINGS + other[1]]
+                    if neighbor["class"] == model.CLASS_CORE:
+                        linked.append((k, neighbor["label"]))
+            if (linked and linked[0][0] < model.EARLIER_SLOTS and linked[0][1] == model.OVERFLOW_LABEL
+                    and any(k < model.EARLIER_SLOTS and model.Linker.present(label) for k, label in linked[1:])):
+                require(slot["label"] == model.OVERFLOW_LABEL, "a border point behind an overflow core is labeled")
+                shadowed.append(slot)
+        require(shadowed, "no border point has an overflow core first and a labeled core after it")
+
+    return beats, check, "hubs at core threshold 1 run the labels out; a border point's first core holds label 511"
+
+
 def track(result, names):
     # apply the records as a tracker does, each label gathering the objects of its points
     members = collections.defaultdict(set)
@@ -611,6 +684,7 @@ CASES = [
     ("scenes", case_scenes),
     ("config", case_config),
     ("exhaustion", case_exhaustion),
+    ("overflow", case_overflow),
     ("malformed", case_malformed),
     ("sparse", case_sparse),
     ("wall", case_wall),

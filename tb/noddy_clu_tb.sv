@@ -21,6 +21,8 @@ module noddy_clu_tb;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
   localparam logic [31:0] IDCODE_VALUE = 32'h0c10_d001;
   localparam int BIST_RUN_CYCLES = 10221;
+  localparam int BIST_DONE_CYCLES = 10244;
+  localparam real TCK_PERIOD_NS = 40.0;
 
   localparam logic [8:0] OVERFLOW_LABEL = 9'd511;
   localparam logic [63:0] PROBE_POINT = 64'h0020_0000_0000_0001;
@@ -95,8 +97,12 @@ module noddy_clu_tb;
   // tck is started off the clk grid on purpose, so the two never keep a fixed phase
   initial begin
     #13.1;
-    forever #20.0 tck = ~tck;
+    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
   end
+
+  real tck_rise_ns = 0.0;
+
+  always @(posedge tck) tck_rise_ns = $realtime;
 
   // case files
   string       case_directory = "tests/cases";
@@ -177,6 +183,10 @@ module noddy_clu_tb;
   // test access port timing
   longint poll_edge = 0;
   longint bist_start_edge = 0;
+  longint bist_take_edge = -1;
+  bit     bist_watch = 1'b0;
+  bit     bist_timed = 1'b0;
+  real    done_visible_ns = 0.0;
   logic [14:0] expected_fail = '0;
 
   function automatic void report(string message);
@@ -573,6 +583,7 @@ module noddy_clu_tb;
       in_transfer = 1'b0;
       return;
     end
+    if (bist_watch && bist_take_edge < 0 && s_axis_tready === 1'b0) bist_take_edge = edge_count;
     if (ports_closed && (s_axis_tready !== 1'b0 || m_axis_pt_tvalid !== 1'b0 || m_axis_rec_tvalid !== 1'b0))
       report($sformatf("port open while BIST holds the macros (tready %b, pt valid %b, rec valid %b)",
                        s_axis_tready, m_axis_pt_tvalid, m_axis_rec_tvalid));
@@ -720,6 +731,8 @@ module noddy_clu_tb;
   tap_command_t tap_command = TAP_RESET;
   bit           tap_busy = 1'b0;
   int           tap_width = 0;
+  int           tap_pause = -1;
+  real          tap_capture_ns = 0.0;
   logic [31:0]  tap_data_in = '0;
   logic [31:0]  tap_data_out = '0;
 
@@ -747,9 +760,19 @@ module noddy_clu_tb;
         tap_step(1'b1, 1'b0, unused);
         if (tap_command == TAP_INSTRUCTION) tap_step(1'b1, 1'b0, unused);
         tap_step(1'b0, 1'b0, unused);
-        tap_step(1'b0, 1'b0, unused);
-        for (int index = 0; index < tap_width; index++)
-          tap_step(index == tap_width - 1, tap_data_in[index], tap_data_out[index]);
+
+        // a scan of no bits goes from capture straight to exit1
+        tap_step(tap_width == 0, 1'b0, unused);
+        tap_capture_ns = $realtime;
+        for (int index = 0; index < tap_width; index++) begin
+          tap_step(index == tap_width - 1 || index == tap_pause, tap_data_in[index], tap_data_out[index]);
+          if (index == tap_pause) begin
+            tap_step(1'b0, 1'b0, unused);
+            tap_step(1'b0, 1'b0, unused);
+            tap_step(1'b1, 1'b0, unused);
+            if (index < tap_width - 1) tap_step(1'b0, 1'b0, unused);
+          end
+        end
         tap_step(1'b1, 1'b0, unused);
       end
       tap_step(1'b0, 1'b0, unused);
@@ -804,6 +827,33 @@ module noddy_clu_tb;
       report($sformatf("instruction %b: bypass returned %b for %b", code, received[8:0], sent[8:0]));
   endtask
 
+  // scans through pause: after bit 1 of an instruction and bit 15 of IDCODE, resuming the shift, and after the last
+  // bit of BYPASS and of its instruction, going on to update; then a capture with no shift in each register
+  task automatic check_paused_scans();
+    logic [31:0] captured;
+    tap_pause = 1;
+    tap_ir(IR_IDCODE, captured[3:0]);
+    if (captured[3:0] !== IR_CAPTURE) report($sformatf("paused instruction scan captured %b", captured[3:0]));
+    tap_pause = 15;
+    check_idcode();
+    tap_pause = 3;
+    tap_ir(IR_BYPASS, captured[3:0]);
+    if (captured[3:0] !== IR_CAPTURE) report($sformatf("instruction scan paused at its end captured %b", captured[3:0]));
+    tap_pause = 8;
+    tap_dr(9, 32'h0000_0165, captured);
+    if (captured[8:0] !== 9'h0ca) report($sformatf("bypass scan paused at its end returned %b", captured[8:0]));
+    tap_pause = -1;
+
+    // capture and update with nothing shifted keep the captured value: IDCODE in place of BYPASS from the
+    // instruction register, and the start level 0 from BIST_CTRL
+    tap_run(TAP_INSTRUCTION, 0, '0, captured);
+    check_idcode();
+    select_instruction(IR_BIST_CTRL);
+    tap_dr(0, '0, captured);
+    repeat (50) @(posedge clk);
+    if (s_axis_tready !== 1'b1) report("a BIST_CTRL capture and update with no shift closed the ports");
+  endtask
+
   task automatic bist_status(output logic done, output logic [14:0] fail);
     logic [31:0] status;
     poll_edge = edge_count;
@@ -812,6 +862,9 @@ module noddy_clu_tb;
     fail = status[15:1];
     if ($isunknown(status[15:0])) report($sformatf("BIST_STAT reads %b", status[15:0]));
     if (!done && fail != '0) report($sformatf("fail flags %b read while done is low", fail));
+    if (bist_timed && done !== (tap_capture_ns > done_visible_ns - 1.0))
+      report($sformatf("BIST done reads %b at the capture edge at %0.1f ns, from %0.1f ns it must read 1", done,
+                       tap_capture_ns, done_visible_ns));
   endtask
 
   task automatic set_bist_start(input logic level);
@@ -825,7 +878,17 @@ module noddy_clu_tb;
     logic [14:0] fail;
     select_instruction(IR_BIST_STAT);
     done = ~level;
+
+    // the first poll is timed so that its capture falls on the last tck edge before done can be seen
+    if (level && bist_timed) begin
+      while ($realtime + 3.0 * TCK_PERIOD_NS < done_visible_ns - TCK_PERIOD_NS - 1.0) @(posedge tck);
+      bist_status(done, fail);
+      if (tap_capture_ns < done_visible_ns - TCK_PERIOD_NS - 1.0)
+        report($sformatf("the timed BIST_STAT capture came at %0.1f ns, before the last edge at %0.1f ns",
+                         tap_capture_ns, done_visible_ns - TCK_PERIOD_NS));
+    end
     for (int poll = 0; poll < BIST_POLLS && done !== level; poll++) bist_status(done, fail);
+    if (level) bist_timed = 1'b0;
     if (done !== level) fail_now($sformatf("BIST done stayed %b", ~level));
     if (level && fail !== expected_fail)
       report($sformatf("BIST fail flags %b where %b was due, bank 0 in the lowest bit", fail, expected_fail));
@@ -843,12 +906,27 @@ module noddy_clu_tb;
   // the start level needs two synchronizer stages and an edge detector before BIST can take the macros, so the
   // closed-port check begins 16 cycles after Update-DR
   task automatic start_bist();
+    real done_ns;
+    if (s_axis_tready !== 1'b1) report("s_axis_tready low before the BIST start");
+    bist_take_edge = -1;
+    bist_watch = 1'b1;
     set_bist_start(1'b1);
     bist_start_edge = edge_count;
     extend_watchdog(400000);
     repeat (16) @(posedge clk);
     ports_closed = 1'b1;
     probe_valid = 1'b1;
+    bist_watch = 1'b0;
+    if (bist_take_edge < 0) begin
+      report("BIST did not take the ports within 16 cycles of its start");
+      return;
+    end
+
+    // Done rises on edge BIST_DONE_CYCLES after the one that closed the ports, is sampled by the first tck edge
+    // after it and reaches a capture two tck edges later.
+    done_ns = (real'(bist_take_edge + BIST_DONE_CYCLES) - 0.5) * period_ns;
+    done_visible_ns = tck_rise_ns + TCK_PERIOD_NS * ($floor((done_ns - tck_rise_ns) / TCK_PERIOD_NS) + 3.0);
+    bist_timed = 1'b1;
   endtask
 
   // tests
@@ -961,6 +1039,7 @@ module noddy_clu_tb;
     check_idcode();
     check_bypass(IR_BYPASS);
     check_bypass(IR_UNUSED);
+    check_paused_scans();
     run_case("reset");
 
     // the start level changes at Update-DR only, so a scan that passes a 1 through and leaves 0 starts nothing
@@ -1008,6 +1087,10 @@ module noddy_clu_tb;
     case_finish();
     select_instruction(IR_IDCODE);
     check_idcode();
+
+    // The parent words of labels 0 and 511 are never written, so they now hold the March background instead of
+    // the ones that memories start from. A find that took the overflow label would no longer stop on 511.
+    run_overflow();
   endtask
 
   // fail flag order of BIST_STAT: bank 0 to 9, flag memory 0 to 2, mask memory, parent table
@@ -1054,12 +1137,24 @@ module noddy_clu_tb;
     wait_bist_done(1'b0);
   endtask
 
+  // border points behind a core point that holds the overflow label
+  task automatic run_overflow();
+    int overflow_border;
+    run_case("overflow");
+    overflow_border = 0;
+    for (int point = 1; point <= pt_count; point++)
+      if (pt_file[point][47:45] == 3'd3 && pt_file[point][56:48] == OVERFLOW_LABEL) overflow_border++;
+    if (overflow_points == 0 || overflow_border == 0)
+      report("case overflow has no border point with the overflow label");
+  endtask
+
   task automatic test_exhaustion();
     set_traffic(GAP_RANDOM, 20, 80, 70);
     run_case("exhaustion");
     if (overflow_points == 0) report("no point left with the overflow label");
     if (overflow_end_records == 0) report("no end record shows the label overflow");
     if (status_reads > 0 && status_overflow_reads == 0) report("no status read-back shows the label overflow");
+    run_overflow();
   endtask
 
   task automatic test_malformed();

@@ -962,8 +962,9 @@ module noddy_clu_tb;
     pt_stall_length = 6000;
     run_case("scenes");
 
-    // the comb's 21 merges in column 105 of dense arrive while records are held
-    set_traffic(GAP_NONE, 0, 100, 100);
+    // The comb's 21 merges in column 105 of dense arrive while records are held. Points are taken in one cycle
+    // in ten, slower than counting gives them, so a merge record is also ready before its point has left.
+    set_traffic(GAP_NONE, 0, 10, 100);
     rec_stall_start = 46000;
     rec_stall_length = 8000;
     run_case("dense");

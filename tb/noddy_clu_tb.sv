@@ -838,7 +838,8 @@ module noddy_clu_tb;
     check_idcode();
     tap_pause = 3;
     tap_ir(IR_BYPASS, captured[3:0]);
-    if (captured[3:0] !== IR_CAPTURE) report($sformatf("instruction scan paused at its end captured %b", captured[3:0]));
+    if (captured[3:0] !== IR_CAPTURE)
+      report($sformatf("instruction scan paused at its end captured %b", captured[3:0]));
     tap_pause = 8;
     tap_dr(9, 32'h0000_0165, captured);
     if (captured[8:0] !== 9'h0ca) report($sformatf("bypass scan paused at its end returned %b", captured[8:0]));
@@ -876,16 +877,18 @@ module noddy_clu_tb;
   task automatic wait_bist_done(input logic level);
     logic        done;
     logic [14:0] fail;
+    real         last_edge_ns;
     select_instruction(IR_BIST_STAT);
     done = ~level;
 
     // the first poll is timed so that its capture falls on the last tck edge before done can be seen
     if (level && bist_timed) begin
-      while ($realtime + 3.0 * TCK_PERIOD_NS < done_visible_ns - TCK_PERIOD_NS - 1.0) @(posedge tck);
+      last_edge_ns = done_visible_ns - TCK_PERIOD_NS;
+      while ($realtime + 3.0 * TCK_PERIOD_NS < last_edge_ns - 1.0) @(posedge tck);
       bist_status(done, fail);
-      if (tap_capture_ns < done_visible_ns - TCK_PERIOD_NS - 1.0)
-        report($sformatf("the timed BIST_STAT capture came at %0.1f ns, before the last edge at %0.1f ns",
-                         tap_capture_ns, done_visible_ns - TCK_PERIOD_NS));
+      if (tap_capture_ns < last_edge_ns - 1.0 || tap_capture_ns > last_edge_ns + 1.0)
+        report($sformatf("the timed BIST_STAT capture came at %0.1f ns, not on the last edge at %0.1f ns",
+                         tap_capture_ns, last_edge_ns));
     end
     for (int poll = 0; poll < BIST_POLLS && done !== level; poll++) bist_status(done, fail);
     if (level) bist_timed = 1'b0;

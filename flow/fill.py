@@ -65,18 +65,18 @@ for instance in top.each_inst():
         macros.append(instance)
 macro_cells = sorted({instance.cell_index for instance in macros})
 
-# Each entry: fill layer, pattern sizes as (width, height, space) from the kit's rule file, the layers to keep
-# away from with their distances, whether the cells' outlines are kept out, and the drawing layer whose use by a
-# macro keeps the fill off that macro.
+# Each entry: fill layer, whether the cells' outlines are kept out, pattern sizes as (width, height, space) from the
+# kit's rule file, and the layers to keep away from with their distances. A second, smaller pattern takes what the
+# first leaves.
 margin = 0.01
 specs = [
-    dict(name="Activ", fill=(1, 22), drawing=(1, 0), outlines=True,
+    dict(name="Activ", fill=(1, 22), outlines=True,
          patterns=[(rule["AFil_size_x"], rule["AFil_size_y"], rule["AFil_space"]),
                    (2 * rule["AFil_a1"], 2 * rule["AFil_a1"], rule["AFil_BigSmall_space"])],
          keep=[((1, 0), rule["AFil_c1"]), ((5, 0), rule["AFil_c"]), ((6, 0), rule["AFil_c"]),
                ((31, 0), rule["AFil_d"]), ((32, 0), rule["AFil_d"]), ((26, 0), rule["AFil_e"]),
                ((46, 21), rule["AFil_i"]), ((1, 23), 0.0)]),
-    dict(name="GatPoly", fill=(5, 22), drawing=(5, 0), outlines=True,
+    dict(name="GatPoly", fill=(5, 22), outlines=True,
          patterns=[(rule["GFil_size_x"], rule["GFil_size_y"], rule["GFil_space"])],
          keep=[((1, 0), rule["GFil_d"]), ((5, 0), rule["GFil_d"]), ((6, 0), rule["GFil_d"]),
                ((14, 0), rule["GFil_d"]), ((7, 21), rule["GFil_d"]), ((28, 0), rule["GFil_d"]),
@@ -84,13 +84,13 @@ specs = [
                ((1, 22), rule["GFil_d"]), ((5, 23), 0.0)]),
 ]
 for number, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
-    specs.append(dict(name=name, fill=(number, 22), drawing=(number, 0), outlines=False,
+    specs.append(dict(name=name, fill=(number, 22), outlines=False,
                       patterns=[(rule["MFil_size_x"], rule["MFil_size_y"], rule["MFil_space"]),
                                 (rule["MFil_a_w"], rule["MFil_a_w"], rule["MFil_space"])],
                       keep=[((number, 0), rule["MFil_c"]), ((26, 0), rule["MFil_d"]), ((number, 23), 0.0),
                             ((number, 24), 0.0), ((160, 0), 0.0)]))
 for number, name, prefix in ((126, "TopMetal1", "TM1Fil"), (134, "TopMetal2", "TM2Fil")):
-    specs.append(dict(name=name, fill=(number, 22), drawing=(number, 0), outlines=False,
+    specs.append(dict(name=name, fill=(number, 22), outlines=False,
                       patterns=[(rule[f"{prefix}_size_x"], rule[f"{prefix}_size_y"], rule[f"{prefix}_space"]),
                                 (rule[f"{prefix}_a"], rule[f"{prefix}_a"], rule[f"{prefix}_space"])],
                       keep=[((number, 0), rule[f"{prefix}_c"]), ((26, 0), rule[f"{prefix}_d"]),

@@ -2,8 +2,8 @@ Coverage of the RTL by the bench
 ================================
 
 ``signoff run signoff/noddy_clu.toml --only coverage`` over the twelve bench runs, first with the testbench of commit
-5185bbb and then with that of commit 829da16. The RTL did not change in between, and no ``[[coverage.exclude]]`` entry
-is used.
+5185bbb and then with that of commit 829da16, repeated with the same figures on commit 4b40976. The RTL did not
+change in between, and no ``[[coverage.exclude]]`` entry is used.
 
 ==============  ================  ================  ======
 Figure          Before            After             Bar

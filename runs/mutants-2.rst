@@ -2,7 +2,9 @@ Mutant survivors answered
 =========================
 
 ``signoff run signoff/noddy_clu.toml --only mutants`` on the RTL of mutants-1 (unchanged since) with the testbench of
-commit 829da16. The draw is the same as in mutants-1, so the eight survivors there are the ones answered here.
+commit 829da16, repeated with the same result on commit 4b40976. The draw is the same as in mutants-1, so the eight
+survivors there are the ones answered here. The check itself fails only on the pending row for mutants, under which
+nothing fails any more.
 
 ==========  ===========  ===========  ======
 Draw        mutants-1    Now          Bar

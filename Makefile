@@ -15,3 +15,4 @@ signoff-quick:
 
 -include tb/bench.mk
 -include flow/flow.mk
+-include scripts/scripts.mk

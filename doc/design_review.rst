@@ -164,3 +164,11 @@ Runs that belong to a later stage of the project are marked as not yet run.
      - A flag set when BIST takes the macros and cleared only by ``rst_n`` keeps the input ready and both output
        valids low.
      - ``mbist``
+   * - 23
+     - The placer filled the bank channels with window, parser and BIST logic, so that about 520 nets joined two
+       channels. The banks close Metal1 to Metal4, and the router crossed them, which left 7,314 of overflow at global
+       route.
+     - High
+     - Each bank channel is fenced during global placement to its own pair's cells, and the channels are 96 um. The
+       back-to-back gaps hold no rows.
+     - global route, overflow per channel (runs grt-1 and grt-2)

@@ -215,5 +215,5 @@ Instruction    Code  Data register
 ``BYPASS``     1111  1 bit
 =============  ====  ==========================================================================
 
-Other codes select ``BYPASS``. The instruction register captures 0001. A run takes 10,221 ``clk`` cycles. The fail flags are captured only while the synchronized done is high, and read 0
+Other codes select ``BYPASS``. The instruction register captures 0001. A run is March C- over 512 addresses, twice, so 10,240 memory operations from the ``clk`` edge on which BIST takes the macros, and done rises on the 10,244th edge, once the last read has been registered and compared. The fail flags are captured only while the synchronized done is high, and read 0
 otherwise. Their order is bank 0 to bank 9, flag memory 0 to 2, mask memory, parent table.

@@ -20,7 +20,7 @@ module noddy_clu_tb;
   localparam logic [3:0] IR_UNUSED = 4'b0110;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
   localparam logic [31:0] IDCODE_VALUE = 32'h0c10_d001;
-  localparam int BIST_RUN_CYCLES = 10221;
+  localparam int BIST_RUN_CYCLES = 10244;
   localparam int BIST_DONE_CYCLES = 10244;
   localparam real TCK_PERIOD_NS = 40.0;
 

@@ -25,7 +25,7 @@ with open(deck) as channel:
     rule = json.load(channel)["drc_rules"]
 
 # The chip's TopMetal2 strap pair crosses the block at mid-height, so TopMetal2 fill keeps out of a band there.
-# The band's height is the integrator's to confirm; 100 um leaves room for two straps and their spacing.
+# The straps' width is set at chip level; 100 um leaves room for two straps and their spacing.
 strap_band = float(os.environ.get("FILL_TM2_BAND", "100"))
 
 start = time.time()

@@ -1,10 +1,11 @@
-# Each bank channel is fenced for global placement to the cells of its own bank pair. The banks close Metal1 to
+# Each bank channel is kept for the cells of its own bank pair during global placement. The banks close Metal1 to
 # Metal4, so a net between two channels, or between a channel and logic above or below the array, must run round
 # the end of the array; left free, the placer fills the channels with window, parser and BIST logic and the router
 # then crosses the banks (run grt-1). The fences go again before repair, so that repair and hold cells can sit
 # beside the bank pins.
 set channel_block [ord::get_db_block]
 set channel_halo 2.0
+set channel_fence 80.0
 set channel_fanout 12
 
 # bank pairs from south to north, the lower bank MX with pins up and the upper R0 with pins down
@@ -90,31 +91,27 @@ foreach inst [$channel_block getInsts] {
 }
 set channel_member [dict merge $channel_member $second_pass]
 
-# one exclusive region a channel, the rows' halo left out
-set channel_regions {}
+# each channel's box, the rows' halo left out, and its fence: the middle 80 um, which leaves a strip beside each
+# bank's pins for the hold cells that come with the tree
+set channel_boxes {}
 foreach entry $channel_list {
   lassign $entry pair lower upper
-  set region [odb::dbRegion_create $channel_block channel_$pair]
-  $region setRegionType EXCLUSIVE
   set x1 [expr {[[$lower getBBox] xMin] - [micron $channel_halo]}]
   set x2 [expr {[[$lower getBBox] xMax] + [micron $channel_halo]}]
   set y1 [expr {[[$lower getBBox] yMax] + [micron $channel_halo]}]
   set y2 [expr {[[$upper getBBox] yMin] - [micron $channel_halo]}]
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-  set group [odb::dbGroup_create $region channel_$pair]
+  set inset [expr {max(0, ($y2 - $y1 - [micron $channel_fence]) / 2)}]
   set area 0.0
   set count 0
   dict for {name member_pair} $channel_member {
     if {$member_pair != $pair} continue
-    set inst [$channel_block findInst $name]
-    $group addInst $inst
-    set master [$inst getMaster]
+    set master [[$channel_block findInst $name] getMaster]
     set area [expr {$area + [to_micron [$master getWidth]] * [to_micron [$master getHeight]]}]
     incr count
   }
-  set box_area [expr {[to_micron [expr {$x2 - $x1}]] * [to_micron [expr {$y2 - $y1}]]}]
+  set box_area [expr {[to_micron [expr {$x2 - $x1}]] * [to_micron [expr {$y2 - $y1 - 2 * $inset}]]}]
   puts [format "FLOW channel %d: %d cells, %.0f um2 in %.0f um2 (%.1f%%)" $pair $count $area $box_area \
     [expr {100.0 * $area / $box_area}]]
-  lappend channel_regions [list $region $group]
+  lappend channel_boxes [list $pair $x1 $y1 $x2 $y2 [expr {$y1 + $inset}] [expr {$y2 - $inset}]]
 }
 puts "FLOW channel cells: [llength $first_pass] on bank nets, [dict size $second_pass] beside them"

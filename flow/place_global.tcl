@@ -8,15 +8,36 @@ foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $port] getNet] getName] -buffer_name ${port}_input
 }
 
-# a first placement without pins orders the pins within their edges, then the real one with the channel fences;
-# routability-driven placement tripled this step (12 against 4 minutes) for the same slack and area
+# the bank channels' members and boxes
+source flow/channels.tcl
+
+# a first placement without pins orders the pins within their edges, with the channels blocked, so that no other
+# cell starts inside one; routability-driven placement tripled this step (12 against 4 minutes) for the same slack
+set channel_blockages [lmap entry $channel_boxes {odb::dbBlockage_create $block {*}[lrange $entry 1 4]}]
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins.tcl
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
-# with fences the placer stops on divergence (GPL-0307): the fenced channels settle while the rest still spreads.
-# The first placement diverged even at a step bound of 1.03, so the fences come in only here, where the cells start
-# spread, and the bound is 1.03 as the placer suggests
-source flow/channels.tcl
+# the real placement with each channel an exclusive fence for its own cells. Fences in the first placement made
+# the placer stop on divergence (GPL-0307), and the channels, left open there, kept up to 728 other cells each
+# through the fenced placement. The fences also diverged at the full 96 um, where they were a third full, and
+# converged at 80 um and 40%; the step bound is 1.03, as the placer suggests
+set channel_regions {}
+foreach entry $channel_boxes {
+  lassign $entry pair x1 y1 x2 y2 fence_bottom fence_top
+  set region [odb::dbRegion_create $block channel_$pair]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x1 $fence_bottom $x2 $fence_top
+  set group [odb::dbGroup_create $region channel_$pair]
+  dict for {name member_pair} $channel_member {
+    if {$member_pair == $pair} {
+      $group addInst [$block findInst $name]
+    }
+  }
+  lappend channel_regions [list $region $group]
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -max_phi_coef 1.03
 foreach entry $channel_regions {
   lassign $entry region group
@@ -36,6 +57,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 global_connect
 
 # the flow stops on an unconstrained endpoint or a broken supply

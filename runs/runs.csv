@@ -14,3 +14,5 @@ grt-0b,global route failed,,,,5080,not run,1064643,58.7,as grt-0a with 0.3 on ev
 grt-1,global route failed,-10.846,-691.6,-0.371,7314,not run,976782,56.2,tree of cts-1; 0.3 on every layer and 20 rounds (8 min); 3755 of 3838 overflowing gcells on the bank array; F0/F1 and south channels clear
 grt-2a,global route (no clock tree),0.243,0.0,-0.402,5366,not run,865198,53.0,placement of place-3 (rebuilt the same) routed without the clock and nets over 200 pins; scratch script; reference for grt-2
 grt-2,global route (no clock tree),-0.035,0.0,-0.334,94,not run,874543,53.3,channels fenced during global placement (flow/channels.tcl); back-gap rows cut instead of blockages; max_phi_coef 1.03; 80 um channels; WNS and hold from detailed placement
+grt-3,global route failed,-16.035,-1154.2,-0.595,7118,not run,997846,56.8,96 um channels fenced in the timing-driven placement only; spares; placed WNS +0.287; after tree and repair +0.194 and hold +0.036; side runs: 4891 without the tree and 5609 with the clock on Metal2-5
+place-5,global placement failed,,,,not run,not run,,,first placement with the channels blocked and fences over the full 96 um in the second; GPL-0307 divergence

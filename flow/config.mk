@@ -41,8 +41,9 @@ export HOLD_SLACK_MARGIN := 0.05
 export CLOCK_LATENCY_MAX := 3.0
 export CLOCK_SKEW_MAX := 0.6
 
-# global routing: clock nets on Metal4 and Metal5, so the trunk runs on Metal5 across and Metal4 down
-export CLOCK_MIN_ROUTING_LAYER := Metal4
+# global routing: clock nets on Metal2 to Metal5 like the signals; kept on Metal4 and Metal5 they added 64 of the 78
+# gcells of overflow on the bank channels' mouths (run grt-4)
+export CLOCK_MIN_ROUTING_LAYER := Metal2
 
 # capacity held back for detailed routing; 0.3 on every layer left 5,080 of overflow against 5,914 with 0.65 on
 # Metal2, 0.5 on Metal3 and 0.15 above, and twenty rounds of congestion repair took 8 minutes against 33 for fifty
@@ -50,6 +51,8 @@ export GRT_ADJUST_METAL2 := 0.3
 export GRT_ADJUST_METAL3 := 0.3
 export GRT_ADJUST_UPPER := 0.3
 export GRT_ITERATIONS := 20
+# overflow left to repair and the incremental route; more than this is a floorplan fault
+export GRT_OVERFLOW_TO_REPAIR := 100
 
 # detailed routing
 export DRT_ITERATIONS := 64

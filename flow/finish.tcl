@@ -25,3 +25,9 @@ write_verilog [stage_file 6_final.v]
 write_verilog -include_pwr_gnd [stage_file 6_final_pg.v]
 write_def [stage_file 6_final.def]
 report_stage 6_final 0
+
+# parasitics for the project's own clock report, after the views, since extraction drops the router's patches; the
+# sign-off extracts its own
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [stage_file 6_final.spef]

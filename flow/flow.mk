@@ -71,7 +71,7 @@ clock-report: cts
 
 route-global: cts
 	@$(STAGE) route-global $(RESULTS)/5_1_grt.odb -after cts -files $(ROADS) flow/route_global.tcl \
-	  -vars CLOCK_MIN_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ITERATIONS $(KIT_VARS) -- $(OPENROAD) flow/route_global.tcl
+	  -vars CLOCK_MIN_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_OVERFLOW_TO_REPAIR SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN $(KIT_VARS) -- $(OPENROAD) flow/route_global.tcl
 
 # congestion picture of the last global route, failed ones too: macros dark, gcells at 90% of capacity light,
 # overflowing gcells red

@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 read_stage 4_1_cts.odb
 set block [ord::get_db_block]
 
-# signals on Metal2 to Metal5, clocks on Metal4 and Metal5
+# signal and clock layers from the configuration
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -126,7 +126,9 @@ report_wns
 sta::redirect_file_end
 report_stage 5_1_grt 0
 
-if {$overflow(whole block) > 0} {
+# a few overflowing gcells are left to repair and the incremental route, which reroutes the nets it touches; the
+# stage fails on anything left after them
+if {$overflow(whole block) > $::env(GRT_OVERFLOW_TO_REPAIR)} {
   error "global routing left an overflow of $overflow(whole block)"
 }
 
@@ -144,14 +146,25 @@ repair_antennas -ratio_margin 30 -iterations 5
 global_connect
 check_placement -verbose
 
+set left 0.0
+for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+  for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+    foreach layer $layers {
+      set left [expr {$left + max(0.0, double([$grid getUsage $layer $i $j]) - [$grid getCapacity $layer $i $j])}]
+    }
+  }
+}
 estimate_parasitics -global_routing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-puts [format "FLOW 5_1_grt repaired wns %.3f tns %.1f hold %.3f" $setup $total $hold]
+puts [format "FLOW 5_1_grt repaired wns %.3f tns %.1f hold %.3f overflow %.0f" $setup $total $hold $left]
 sta::redirect_file_begin [report_file 5_1_grt_repaired.timing]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 5 -digits 3
 sta::redirect_file_end
 write_guides [stage_file 5_1_grt.guide]
 save_stage 5_1_grt.odb
+if {$left > 0} {
+  error "global routing after repair left an overflow of $left"
+}

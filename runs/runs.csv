@@ -16,3 +16,7 @@ grt-2a,global route (no clock tree),0.243,0.0,-0.402,5366,not run,865198,53.0,pl
 grt-2,global route (no clock tree),-0.035,0.0,-0.334,94,not run,874543,53.3,channels fenced during global placement (flow/channels.tcl); back-gap rows cut instead of blockages; max_phi_coef 1.03; 80 um channels; WNS and hold from detailed placement
 grt-3,global route failed,-16.035,-1154.2,-0.595,7118,not run,997846,56.8,96 um channels fenced in the timing-driven placement only; spares; placed WNS +0.287; after tree and repair +0.194 and hold +0.036; side runs: 4891 without the tree and 5609 with the clock on Metal2-5
 place-5,global placement failed,,,,not run,not run,,,first placement with the channels blocked and fences over the full 96 um in the second; GPL-0307 divergence
+place-6,detailed placement,-0.482,-0.9,-0.320,0,not run,894575,53.8,first placement with the channels blocked; second with each channel's middle 80 um fenced; overflow from a side global route without the tree
+cts-2,clock tree and repair,0.025,0.0,0.049,not run,not run,1004564,57.0,designed trunk on place-6; 877 branches from 2.181 to 2.580 ns at the slow corner (placement estimates)
+grt-4,global route failed,-14.307,-612.7,-0.461,78,not run,1004564,57.0,tree of cts-2 with clock nets on Metal4-5; 43 of the 78 at the mouths of the pair at y 1104; the stage stops before repair
+grt-4b,global route failed,-7.812,-353.1,-0.545,14,not run,1004564,57.0,as grt-4 with clock nets on Metal2-5 (scratch run of the stage script); 14 at the east mouths of two channels

@@ -19,9 +19,14 @@ set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
 design_settings
 
-# clock wires on Metal4 and Metal5, where the flow routes them
-set_wire_rc -clock -layers {Metal4 Metal5}
-estimate_parasitics -placement
+# extracted parasitics of a routed database where CLOCK_SPEF names them, else placement estimates with the clock
+# wires on Metal4 and Metal5
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  set_wire_rc -clock -layers {Metal4 Metal5}
+  estimate_parasitics -placement
+}
 
 # sinks: every register's clock pin but the TAP's, which take tck from its pin, whatever clock reaches them, so that
 # a register that lost its clock is counted as a miss; and the macros' clock pins from the database, so that a macro

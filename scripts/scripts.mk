@@ -1,4 +1,4 @@
-.PHONY: scan-shift xcheck
+.PHONY: scan-shift xcheck own-checks
 
 # scan shift through every chain of a gate-level netlist or database, the routed netlist unless NETLIST is given
 scan-shift:
@@ -7,3 +7,19 @@ scan-shift:
 # no output unknown after reset, on the RTL or, with NETLIST, on a gate-level netlist or database
 xcheck:
 	scripts/xcheck.sh $(NETLIST)
+
+# the project's own checks on the final layout, each run even when an earlier one fails; a summary line each
+FINAL_DB := build/flow/results/6_final.odb
+own-checks:
+	@mkdir -p build/own; status=0; \
+	for corner in slow fast; do \
+	  CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=build/flow/results/6_final.spef CLOCK_CORNER=$$corner FLOW_BUILD=build/own \
+	    openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl > build/own/clock_$$corner.log 2>&1 || status=1; \
+	  tail -n 4 build/own/clock_$$corner.log; \
+	done; \
+	CHECK_DB=$(FINAL_DB) openroad -exit -no_init -no_splash scripts/check_spares.tcl > build/own/spares.log 2>&1 || status=1; tail -n 1 build/own/spares.log; \
+	CHECK_DB=$(FINAL_DB) openroad -exit -no_init -no_splash scripts/check_decap.tcl > build/own/decap.log 2>&1 || status=1; tail -n 1 build/own/decap.log; \
+	CHECK_DB=$(FINAL_DB) FLOW_BUILD=build/flow openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > build/own/floorplan.log 2>&1 || status=1; tail -n 1 build/own/floorplan.log; \
+	scripts/scan_shift.sh build/flow/results/6_final.v > build/own/scan_shift.log 2>&1 || status=1; tail -n 2 build/own/scan_shift.log; \
+	scripts/xcheck.sh build/flow/results/6_final.v > build/own/xcheck.log 2>&1 || status=1; tail -n 2 build/own/xcheck.log; \
+	exit $$status

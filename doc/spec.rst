@@ -272,8 +272,11 @@ The die is a 3:2 rectangle, wider than tall, sized at 52% starting utilization f
 standard-cell area counts every flop at the size of its scan twin and one tie cell for each tied pin, since the
 mapper's buffers are removed and repaired back later. The current synthesis (LANES 4) gives 829,435 um2 of standard
 cells and 978,753 um2 of macros, so the core is (829,435 + 978,753) / 0.52 = 3.48 mm2, rounded up to whole sites and
-rows as 2,284.32 x 1,523.34 um, and the die adds 10.08 um and 11.34 um a side, 2,304.48 x 1,546.02 um. The outline is
-fixed at RTL freeze.
+rows as 2,284.32 x 1,523.34 um, and the die adds 10.08 um and 11.34 um a side, 2,304.48 x 1,546.02 um.
+
+The RTL is frozen at commit 5a47689, and the outline with it: the die is 2,304.48 x 1,546.02 um (3.563 mm2) and the
+core 2,284.32 x 1,523.34 um (3.480 mm2), from the 52% starting utilization of that commit's synthesis above. After the
+freeze an RTL change needs a reason from a report, a review or a failing test.
 
 The macros are placed from the data flow. Points enter on the west edge, cross the bank array to the window and
 lanes, reach the linker and flag memories in the east, and leave on the south edge.

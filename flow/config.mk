@@ -56,4 +56,5 @@ export GRT_OVERFLOW_TO_REPAIR := 100
 
 # detailed routing
 export DRT_ITERATIONS := 64
+export DRT_THREADS := 14
 export ANTENNA_ROUNDS := 3

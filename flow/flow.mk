@@ -80,7 +80,7 @@ congestion:
 
 route-detail: route-global
 	@$(STAGE) route-detail $(RESULTS)/5_2_route.odb -after route-global -files $(ROADS) flow/route_detail.tcl flow/decap.tcl \
-	  -vars DRT_ITERATIONS ANTENNA_ROUNDS $(KIT_VARS) -- $(OPENROAD) flow/route_detail.tcl
+	  -vars DRT_ITERATIONS DRT_THREADS ANTENNA_ROUNDS $(KIT_VARS) -- $(OPENROAD) flow/route_detail.tcl
 
 finish: route-detail
 	@$(STAGE) finish $(RESULTS)/6_final.odb -after route-detail -files $(ROADS) flow/finish.tcl \

@@ -11,7 +11,9 @@ source flow/decap.tcl
 global_connect
 check_placement -verbose
 
-# detailed routing on Metal2 to Metal5, with the antenna repair that reroutes what it touches
+# detailed routing on Metal2 to Metal5, with the antenna repair that reroutes what it touches; the router takes
+# its own pinned thread count, since it is most of the flow's time and runs alone
+set_thread_count $::env(DRT_THREADS)
 set route_arguments [list -output_drc [report_file 5_2_route.drc] -output_maze [stage_file 5_2_route.maze] \
   -droute_end_iter $::env(DRT_ITERATIONS) -or_seed 1 -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_arguments

@@ -133,7 +133,7 @@ if {$overflow(whole block) > $::env(GRT_OVERFLOW_TO_REPAIR)} {
 }
 
 # repair on the global routes' parasitics, the moved cells' routes redone incrementally
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
@@ -141,8 +141,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1
 detailed_placement
 global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 
-# antenna diodes on the global routes
-repair_antennas -ratio_margin 30 -iterations 5
+# antenna diodes are left to the detailed-route stage: here the repair's own incremental route, which allows no
+# overflow, stopped with GRT-0232 after 40 minutes on the channel mouths' last few gcells (run grt-5)
 global_connect
 check_placement -verbose
 

@@ -207,7 +207,7 @@ dict for {group point} $spare_groups {
       }
       if {$tie_net eq "" || $loads == $spare_fanout} {
         set tie [odb::dbInst_create $spare_block [$db findMaster sg13g2_tielo] "spare_${group}_tie$ties"]
-        set tie_net [odb::dbNet_create $spare_block "spare_${group}_tie$ties"]
+        set tie_net [odb::dbNet_create $spare_block "spare_${group}_tie${ties}_low"]
         [$tie findITerm L_LO] connect $tie_net
         lappend placed [list $tie [expr {$group_x - $spare_row_width / 2 - 2.0 * ($ties + 1)}] [expr {$group_y + $row_height}]]
         lappend spare_fixed $tie

@@ -6,57 +6,66 @@ core points are joined by union-find four columns behind the counting pass, and 
 cluster label. Cluster records and configuration read-back leave on a 32-bit stream. The block is one flat level,
 `noddy_clu`, on IHP SG13G2 at 115 MHz, with 15 SRAM macros and four distance lanes.
 
-![placed layout](runs/place-3.png)
+![global-route congestion](runs/grt-2.png)
 
-The picture is the detailed placement of run place-3: ten line-buffer banks as five facing pairs on the west,
-the three flag memories on the east edge below the clock corner, and the mask memory and parent table on the south
-edge with the output pins between them.
+The picture is the congestion of run grt-2 at global route: the ten line-buffer banks as five facing pairs on the
+west, the three flag memories on the east edge below the clock corner, and the mask memory and parent table on the
+south edge. Gcells at 90% of their capacity or more are light, overflowing ones red. The channels between the bank
+pairs are fenced during global placement to their own banks' cells, which took the overflow over the bank array
+from thousands of gcells to a few at the channel mouths.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`. They were made on RTL commit 5a47689
-with the testbench and cases of commit a606ef8.
+Figures come from the runs named in the last column, recorded in `runs/`. The RTL is frozen at commit 5a47689 and
+every figure below was made on it. Testbench figures are from commit 4b40976, layout figures from the flow of commit
+dc873d1 and later as each run record says.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, dense scene (`cycles_per_kpoint`) | 11,000 or less | 7,477 | bench `test=workload` in runs/mutants-1 |
+| Throughput, dense scene (`cycles_per_kpoint`) | 11,000 or less | 7,477 | bench `test=workload` |
 | Linker budget, dense scene | 8,000 or less | 7,477 (the block's pace) | bench `test=workload` |
 | Logic cells at the first synthesis (plan 32,000) | LANES nearest 32,000 | 40,635 at LANES 6, 37,110 at LANES 4 | synth-1 |
-| Logic cells now, buffers and ties aside | 32,000 planned | 38,854 (49,355 with the mapper's buffers) | place-3 synthesis |
-| Utilization at the start | 52% | 52.0% at floorplan, 53.0% after placement | place-3 |
-| Placed worst setup slack, slow corner, ideal clock | -0.43 ns or better | +0.243 ns, TNS 0 | place-3 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 17 of 20 | mutants-1 |
+| Logic cells now, buffers and ties aside | 32,000 planned | 38,854 (49,355 with the mapper's buffers) | synthesis of 5a47689 |
+| Utilization at the start | 52% | 52.0% at floorplan, 53.8% after placement, 57.0% after the tree | place-6, cts-2 |
+| Placed worst setup slack, slow corner, ideal clock | -0.43 ns or better | -0.482 ns, TNS -0.9 ns | place-6 |
+| Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
+| Spare cells | 1.5% of cell area, a group within 150 um | 2.00% at placement, 127 groups | place-6 (flow log); check not yet run on a final database |
+| Global route overflow | none | 14 gcells before repair | grt-5 |
 | Setup and hold, every mode and corner, extracted | no violation | not run | |
-| Insertion delay / skew | 3.0 ns / 0.6 ns | not run | |
-| Static IR drop at the workload power | 1.6% | not run | |
-| Spare cells / decap | 1.5% of cell area / 70% of empty sites | not run | |
+| Insertion delay / skew | 3.0 ns / 0.6 ns | 2.181 to 2.580 ns at the slow corner from placement wires (estimate) | cts-2 |
+| Static IR drop at the workload power | 1.6% (2% at 1.25 times the power) | not run | |
+| Decap | 70% of empty sites | 95.1% on a placed copy | gds-1; not yet on a routed database |
 | Antenna, DRC, LVS on the filled GDS | none | not run | |
 
 ## Status
 
-Closed: the specification and interface documents, the design review table with the plan's findings and five more
-from a second reading, the reference model and its test cases, the whole RTL at full size, the self-checking
-testbench (12 runs, every one passing against the model), the constraints of the three modes, and the flow through
-detailed placement on the designed floorplan with 8 scan chains, which meets the placed setup target.
+Closed: the specification and interface documents, the design review table (the plan's findings, five from a second
+reading and one from global route), the reference model and its cases, the whole RTL at full size, frozen at
+5a47689, the self-checking testbench (12 runs, each passing against the model) with coverage and mutants over their
+bars, the constraints of the three modes, and the flow through placement and the clock tree on the designed
+floorplan with 8 scan chains, spare groups and the channel fences.
 
 Open:
 
-- The mutant bar over all modules (25 of 30 against 26), listed in `signoff/pending` with its survivors in
-  `runs/mutants-1.rst`.
+- The first full pass (routing, fill, GDS and `make signoff` from a clean checkout) has not completed. Global route
+  now leaves 14 gcells of overflow at two channel mouths, which repair and the incremental route take on; antenna
+  repair at global route stopped on those gcells (grt-5), so diodes are left to the detailed-route stage. Detailed
+  routing, the final database and the GDS have not been made, so no sign-off run in any mode exists and the checks
+  of layout, timing, power, IR, DRC and LVS are not run.
+- The project's own scripts on the final layout (`make own-checks`: clock insertion and skew at both corners on
+  extracted parasitics, spares, decap, utilization and outline, the scan shift through every chain and the
+  four-state reset check) wait for that layout. The scan shift and reset checks pass or fail on placed netlists as
+  `runs/own-scripts-1.rst` says.
 - The locked planned size (64,000 cells) is twice the requirements' 32,000, listed in `signoff/pending`. At 4 lanes,
   the fewest accepted, the block has 38,854 logic cells, 21% over the plan.
-- Hold before the clock tree is -0.40 ns into the macros' data pins, which the plan leaves to hold repair after the
-  tree.
-- A first clock-tree stage exists (run cts-1: the designed trunk with local trees, estimated insertion 2.18 to
-  2.61 ns at the slow corner and skew 0.44 ns from placement wires, setup +0.006 ns and hold +0.035 ns after repair).
-  These are estimates before routing and extraction.
-- Global route fails (run grt-1): 7,314 of overflow, 98% of it over the bank array, where the banks leave only Metal5
-  and the channels between the pairs overflow. The bank floorplan must change before detailed routing. The scan
-  enable is still one unbuffered net of 8,576 pins, which the fanout limit of 8 will fail.
-- Routing, fill, GDS, the sign-off run in every mode, the project's own post-layout scripts, coverage and RTL freeze
-  have not been done. The design is not signed off.
+- The point-data path from the pair registers in the bank channels to the formatter is the worst path at global
+  route (-0.321 ns after repair, grt-5).
+- Three mutant survivors are equivalent by hand arguments that no tool has checked, and three need runs far longer
+  than the bench budget (runs/mutants-2.rst).
 
-The block is flat, so timing across a hierarchy does not apply.
+The block is flat, so timing across a hierarchy does not apply. IR drop will be judged by the sign-off's ir check
+against the locked 1.6%, which is the 2% limit at 1.25 times the workload power; no own IR script is written.
 
 ## Tools
 
@@ -68,9 +77,14 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (`.ci/run`): model tests, case regeneration check, `signoff` lock, design, bench and mutants, the flow through placement with the early sign-off run and the floorplan check |
+| `make test` | the CI run (`.ci/run`): model tests, case regeneration check, the four-state reset check on the RTL, `signoff` lock, design, bench, coverage and mutants, the flow through placement with the early sign-off run and the floorplan check, and the scan shift through the placed netlist |
 | `make bench` | builds and runs the testbench with Verilator |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global and detailed placement, a database per stage |
+| `make route-global` | the clock tree, hold and setup repair, and global routing with repair on its parasitics |
+| `make gds` | detailed routing with decap and antenna rounds, the final database, netlist and DEF, and the filled GDS |
+| `make signoff` | the whole flow, then `signoff run signoff/noddy_clu.toml` on its results |
+| `make own-checks` | the project's own checks on the final layout |
+| `make scan-shift NETLIST=...` / `make xcheck [NETLIST=...]` | the scan shift through every chain / the four-state reset check |
 | `make paths` | the failing paths of the placed design, by unit |
 | `make model-check` | regenerates the test cases and compares them with the committed ones |
 

@@ -21,4 +21,4 @@ cts-2,clock tree and repair,0.025,0.0,0.049,not run,not run,1004564,57.0,designe
 grt-4,global route failed,-14.307,-612.7,-0.461,78,not run,1004564,57.0,tree of cts-2 with clock nets on Metal4-5; 43 of the 78 at the mouths of the pair at y 1104; the stage stops before repair
 grt-4b,global route failed,-7.812,-353.1,-0.545,14,not run,1004564,57.0,as grt-4 with clock nets on Metal2-5 (scratch run of the stage script); 14 at the east mouths of two channels
 grt-5,global route failed,-0.321,-53.1,,14,not run,1004564,57.0,clock on Metal2-5; 14 of overflow taken on to repair (setup -7.812 to -0.321 on the global routes) and hold repair; antenna repair's incremental route stopped with GRT-0232 after 40 minutes
-grt-6,global route and repair,-9.749,-21.6,-0.231,52,not run,1004564,57.0,commit 3704cbe; 14 before repair; repair to -0.321 on the first routes; after the incremental route 52 at the channels' east mouths and two point-data paths detoured (o21ai_1 driving 0.68 pF); no antenna repair; stage stopped on the overflow
+grt-6,global route and repair,-9.749,-21.6,-0.231,52,not run,1004564,57.0,commit 3704cbe; area before repair; 14 before repair; repair to -0.321 on the first routes; after the incremental route 52 at the channels' east mouths and two point-data paths detoured (o21ai_1 driving 0.68 pF); no antenna repair; stage stopped on the overflow

@@ -6,19 +6,19 @@ core points are joined by union-find four columns behind the counting pass, and 
 cluster label. Cluster records and configuration read-back leave on a 32-bit stream. The block is one flat level,
 `noddy_clu`, on IHP SG13G2 at 115 MHz, with 15 SRAM macros and four distance lanes.
 
-![global-route congestion](runs/grt-2.png)
+![global-route congestion](runs/grt-6.png)
 
-The picture is the congestion of run grt-2 at global route: the ten line-buffer banks as five facing pairs on the
-west, the three flag memories on the east edge below the clock corner, and the mask memory and parent table on the
-south edge. Gcells at 90% of their capacity or more are light, overflowing ones red. The channels between the bank
-pairs are fenced during global placement to their own banks' cells, which took the overflow over the bank array
-from thousands of gcells to a few at the channel mouths.
+The picture is the congestion of run grt-6 after global routing and repair: the ten line-buffer banks as five facing
+pairs on the west, the three flag memories on the east edge below the clock corner, and the mask memory and parent
+table on the south edge. Gcells at 90% of their capacity or more are light, overflowing ones red. The channels
+between the bank pairs are fenced during global placement to their own banks' cells, which took the overflow over
+the bank array from 7,314 gcells (grt-1) to 52, left at the channels' east mouths.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`. The RTL is frozen at commit 5a47689 and
-every figure below was made on it. Testbench figures are from commit 4b40976, layout figures from the flow of commit
-dc873d1 and later as each run record says.
+every figure below was made on it. Testbench figures are from commit 4b40976 and layout figures from the flow of
+commit 3704cbe (runs place-6, cts-2 and grt-6), unless the run record says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,7 +31,8 @@ dc873d1 and later as each run record says.
 | Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
 | Spare cells | 1.5% of cell area, a group within 150 um | 2.00% at placement, 127 groups | place-6 (flow log); check not yet run on a final database |
-| Global route overflow | none | 14 gcells before repair | grt-5 |
+| Global route overflow | none | 14 gcells before repair, 52 after repair and the incremental route | grt-6 |
+| Setup on the global routes after repair, slow corner | no violation | -9.749 ns on two detoured point-data paths, -0.654 ns on the rest, TNS -21.6 ns; hold -0.231 ns | grt-6 |
 | Setup and hold, every mode and corner, extracted | no violation | not run | |
 | Insertion delay / skew | 3.0 ns / 0.6 ns | 2.181 to 2.580 ns at the slow corner from placement wires (estimate) | cts-2 |
 | Static IR drop at the workload power | 1.6% (2% at 1.25 times the power) | not run | |
@@ -49,18 +50,19 @@ floorplan with 8 scan chains, spare groups and the channel fences.
 Open:
 
 - The first full pass (routing, fill, GDS and `make signoff` from a clean checkout) has not completed. Global route
-  now leaves 14 gcells of overflow at two channel mouths, which repair and the incremental route take on; antenna
-  repair at global route stopped on those gcells (grt-5), so diodes are left to the detailed-route stage. Detailed
-  routing, the final database and the GDS have not been made, so no sign-off run in any mode exists and the checks
-  of layout, timing, power, IR, DRC and LVS are not run.
+  leaves 52 gcells of overflow at the bank channels' east mouths after repair, and two point-data paths that the
+  incremental route detoured miss setup by 9.7 ns (grt-6); the next floorplan pass must unload the mouths, starting
+  with the formatter's point-data multiplexer, which was placed as a chain through the channels' west mouths.
+  Antenna repair at global route stopped on the overflow (grt-5), so diodes are left to the detailed-route stage.
+  Detailed routing, the final database and the GDS have not been made, so no sign-off run in any mode exists and the
+  checks of layout, timing, power, IR, DRC and LVS are not run. The detailed-route, finish and GDS stages are written
+  and the GDS and fill scripts were run on a placed copy only (gds-1).
 - The project's own scripts on the final layout (`make own-checks`: clock insertion and skew at both corners on
   extracted parasitics, spares, decap, utilization and outline, the scan shift through every chain and the
   four-state reset check) wait for that layout. The scan shift and reset checks pass or fail on placed netlists as
   `runs/own-scripts-1.rst` says.
 - The locked planned size (64,000 cells) is twice the requirements' 32,000, listed in `signoff/pending`. At 4 lanes,
   the fewest accepted, the block has 38,854 logic cells, 21% over the plan.
-- The point-data path from the pair registers in the bank channels to the formatter is the worst path at global
-  route (-0.321 ns after repair, grt-5).
 - Three mutant survivors are equivalent by hand arguments that no tool has checked, and three need runs far longer
   than the bench budget (runs/mutants-2.rst).
 

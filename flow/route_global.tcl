@@ -141,6 +141,10 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1
 detailed_placement
 global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 
+# the incremental route left 52 gcells of overflow and two detoured paths where the first route had 14 (run grt-6),
+# so the repaired netlist is routed again from scratch
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
+
 # antenna diodes are left to the detailed-route stage: here the repair's own incremental route, which allows no
 # overflow, stopped with GRT-0232 after 40 minutes on the channel mouths' last few gcells (run grt-5)
 global_connect

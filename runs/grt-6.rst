@@ -33,3 +33,14 @@ What follows
 Detailed routing was not started, since the overflow and the two detoured paths are not near closure. The next
 floorplan pass must give the channel mouths fewer nets or more tracks: the point-data multiplexer belongs outside
 the array, near the formatter, and the repair buffers on channel nets can be kept off the mouths.
+
+A fresh route after repair
+--------------------------
+
+Run grt-7 (commit 0cd064f) routed the repaired netlist again from scratch after the incremental route. It was worse on
+overflow and better on the worst path::
+
+   FLOW 5_1_grt repaired wns -4.825 tns -50.8 hold -0.058 overflow 89
+
+Of the 89 gcells, 64 are again at the east mouths (x 900 to 1,000 um). Neither route is near closure, which points at
+the mouths' load rather than the router.

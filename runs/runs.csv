@@ -22,3 +22,4 @@ grt-4,global route failed,-14.307,-612.7,-0.461,78,not run,1004564,57.0,tree of 
 grt-4b,global route failed,-7.812,-353.1,-0.545,14,not run,1004564,57.0,as grt-4 with clock nets on Metal2-5 (scratch run of the stage script); 14 at the east mouths of two channels
 grt-5,global route failed,-0.321,-53.1,,14,not run,1004564,57.0,clock on Metal2-5; 14 of overflow taken on to repair (setup -7.812 to -0.321 on the global routes) and hold repair; antenna repair's incremental route stopped with GRT-0232 after 40 minutes
 grt-6,global route and repair,-9.749,-21.6,-0.231,52,not run,1004564,57.0,commit 3704cbe; area before repair; 14 before repair; repair to -0.321 on the first routes; after the incremental route 52 at the channels' east mouths and two point-data paths detoured (o21ai_1 driving 0.68 pF); no antenna repair; stage stopped on the overflow
+grt-7,global route and repair,-4.825,-50.8,-0.058,89,not run,1004564,57.0,commit 0cd064f flow (grt-6 plus a fresh global route of the repaired netlist); area before repair; 32 of the 89 at the east mouths near y 600; stage completed since overflow after repair is now printed rather than failed

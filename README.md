@@ -18,7 +18,7 @@ the bank array from 7,314 gcells (grt-1) to 52, left at the channels' east mouth
 
 Figures come from the runs named in the last column, recorded in `runs/`. The RTL is frozen at commit 5a47689 and
 every figure below was made on it. Testbench figures are from commit 4b40976 and layout figures from the flow of
-commit 3704cbe (runs place-6, cts-2 and grt-6), unless the run record says otherwise.
+commit 3704cbe (runs place-6, cts-2 and grt-6) and of the committed flow (grt-7), as the run records say.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,8 +31,8 @@ commit 3704cbe (runs place-6, cts-2 and grt-6), unless the run record says other
 | Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
 | Spare cells | 1.5% of cell area, a group within 150 um | 2.00% at placement, 127 groups | place-6 (flow log); check not yet run on a final database |
-| Global route overflow | none | 14 gcells before repair, 52 after repair and the incremental route | grt-6 |
-| Setup on the global routes after repair, slow corner | no violation | -9.749 ns on two detoured point-data paths, -0.654 ns on the rest, TNS -21.6 ns; hold -0.231 ns | grt-6 |
+| Global route overflow | none | 14 gcells before repair; 52 after repair and the incremental route (grt-6), 89 after a fresh route of the repaired netlist (grt-7, the committed flow) | grt-6, grt-7 |
+| Setup on the global routes after repair, slow corner | no violation | grt-6: -9.749 ns on two detoured point-data paths, -0.654 ns on the rest, TNS -21.6 ns, hold -0.231 ns; grt-7: -4.825 ns, TNS -50.8 ns, hold -0.058 ns | grt-6, grt-7 |
 | Setup and hold, every mode and corner, extracted | no violation | not run | |
 | Insertion delay / skew | 3.0 ns / 0.6 ns | 2.181 to 2.580 ns at the slow corner from placement wires (estimate) | cts-2 |
 | Static IR drop at the workload power | 1.6% (2% at 1.25 times the power) | not run | |

@@ -100,6 +100,45 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend ports [list $chain [[[$block findBTerm "scan_in\[$chain\]"] getBBox] xMin]]
 }
 set ports [lmap entry [lsort -integer -index 1 $ports] {lindex $entry 0}]
+
+# a unit whose last flop has a working reset, that is a reset pin not driven by a tie cell
+proc unit_resets {unit} {
+  set reset [[[lindex $unit end] findITerm RESET_B] getNet]
+  foreach iterm [$reset getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# every chain must end on such a unit; a stripe without one (the register files of one unit can fill a stripe) takes
+# the one nearest its scan_out pin from a stripe that has more than one
+for {set index 0} {$index < [llength $stripes]} {incr index} {
+  set stripe [lindex $stripes $index]
+  if {[llength [lmap unit $stripe {expr {[unit_resets $unit] ? 1 : [continue]}}]]} continue
+  set pin [[$block findBTerm "scan_out\[[lindex $ports $index]\]"] getBBox]
+  set best ""
+  for {set other 0} {$other < [llength $stripes]} {incr other} {
+    set candidates [lmap unit [lindex $stripes $other] {expr {[unit_resets $unit] ? $unit : [continue]}}]
+    if {[llength $candidates] < 2} continue
+    foreach unit $candidates {
+      set distance [expr {abs([unit_x $unit] - [$pin xMin]) + abs([unit_y $unit] - [$pin yMin])}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $other $unit]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no stripe can spare a flop with a reset for chain [lindex $ports $index]"
+  }
+  lassign $best distance other unit
+  set from [lindex $stripes $other]
+  lset stripes $other [lreplace $from [lsearch -exact $from $unit] [lsearch -exact $from $unit]]
+  lset stripes $index [concat $stripe [list $unit]]
+  puts [format "FLOW scan: chain %d takes [[lindex $unit end] getName] from stripe %d, %.0f um from its scan_out pin" \
+    [lindex $ports $index] $other [to_micron $distance]]
+}
 set row [micron 40.0]
 set lengths {}
 foreach stripe $stripes chain $ports {
@@ -126,14 +165,7 @@ foreach stripe $stripes chain $ports {
   # the chain ends on a flop with a working reset, so that scan_out is known after reset in functional mode
   set order [concat $down $up]
   for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-    set reset [[[lindex [lindex $order $last] end] findITerm RESET_B] getNet]
-    set tied 0
-    foreach iterm [$reset getITerms] {
-      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-        set tied 1
-      }
-    }
-    if {!$tied} break
+    if {[unit_resets [lindex $order $last]]} break
   }
   if {$last < 0} {
     error "chain $chain has no flop with a reset to end on"

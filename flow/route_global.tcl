@@ -133,17 +133,24 @@ if {$overflow(whole block) > $::env(GRT_OVERFLOW_TO_REPAIR)} {
 }
 
 # repair on the global routes' parasitics, the moved cells' routes redone incrementally
-global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
-detailed_placement
-global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+proc repair_on_routes {} {
+  global_route -start_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+}
+repair_on_routes
 
 # the incremental route left 52 gcells of overflow and two detoured paths where the first route had 14 (run grt-6),
-# so the repaired netlist is routed again from scratch
+# so the repaired netlist is routed again from scratch; that route detoured a few nets of the formatter's point
+# multiplexer round the crowded channel mouths (-4.825 ns, run grt-7), and a second repair on its routes took the
+# worst path to -0.629 ns with hold at +0.050 ns (a scratch run on grt-7's database)
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
+repair_on_routes
 
 # antenna diodes are left to the detailed-route stage: here the repair's own incremental route, which allows no
 # overflow, stopped with GRT-0232 after 40 minutes on the channel mouths' last few gcells (run grt-5)

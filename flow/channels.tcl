@@ -7,6 +7,8 @@ set channel_block [ord::get_db_block]
 set channel_halo 2.0
 set channel_fence 80.0
 set channel_fanout 12
+# the channels' east mouths have no rows (flow/floorplan.tcl), so the fences end where the mouths begin
+set channel_mouth 48.0
 
 # bank pairs from south to north, the lower bank MX with pins up and the upper R0 with pins down
 set channel_banks {}
@@ -97,7 +99,7 @@ set channel_boxes {}
 foreach entry $channel_list {
   lassign $entry pair lower upper
   set x1 [expr {[[$lower getBBox] xMin] - [micron $channel_halo]}]
-  set x2 [expr {[[$lower getBBox] xMax] + [micron $channel_halo]}]
+  set x2 [expr {[[$lower getBBox] xMax] - [micron $channel_mouth]}]
   set y1 [expr {[[$lower getBBox] yMax] + [micron $channel_halo]}]
   set y2 [expr {[[$upper getBBox] yMin] - [micron $channel_halo]}]
   set inset [expr {max(0, ($y2 - $y1 - [micron $channel_fence]) / 2)}]

@@ -129,6 +129,18 @@ foreach {lower upper} $banks {
 }
 set box $previous
 set bank_right [lindex $box 2]
+
+# each channel's east mouth, its last 48 um inside the array, carries only the routes that leave the channel: every
+# net out of a pair turns east there, and with cells in it Metal3 and Metal5 overflowed by a track in most of its
+# gcells (runs grt-6 and grt-7); the mouths' rows are cut out like the back-to-back gaps'
+set bank_mouth 48.0
+foreach {lower upper} $banks {
+  set lower_box [$lower getBBox]
+  set upper_box [$upper getBBox]
+  lappend back_gaps [list [expr {[to_micron [$lower_box xMax]] - $margin_x - $bank_mouth}] \
+    [expr {[to_micron [$lower_box yMax]] - $margin_y}] [expr {[to_micron [$lower_box xMax]] - $margin_x}] \
+    [expr {[to_micron [$upper_box yMin]] - $margin_y}]]
+}
 set bank_top [lindex $box 3]
 if {$bank_top > $core_height} {
   error "the bank array reaches y $bank_top um, above the core's $core_height um"
@@ -153,7 +165,7 @@ if {[lindex $box2 1] < $band_top} {
 # rows stop 2 um short of every macro
 cut_rows -halo_width_x 2 -halo_width_y 2
 
-# back-to-back gaps carry power only, so their rows are cut out; a placement blockage would do the same for the
+# back-to-back gaps carry power only, and the channels' mouths routes only, so their rows are cut out; a placement blockage would do the same for the
 # placer, but the global placer also counts every blockage against each channel fence (flow/channels.tcl)
 foreach gap $back_gaps {
   lassign [lmap value $gap {micron $value}] x1 y1 x2 y2

@@ -8,7 +8,7 @@ ROADS := $(COMMON) flow/setup.tcl $(wildcard flow/sdc/*.sdc) /opt/signoff/sdc.tc
 KIT_VARS := PLATFORM_DIR SRAM_DIR MACROS DONT_USE FLOW_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 .PHONY: synth floorplan scan grid place-global place ci-flow check-floorplan paths image clock cts clock-report route-global congestion \
-  route-detail finish gds final signoff
+  route-detail finish gds final picture signoff
 
 synth:
 	@$(STAGE) synth $(RESULTS)/1_synth.v -files $(COMMON) flow/synth.tcl flow/sdc/func.sdc $(RTL_FILES) \
@@ -93,6 +93,10 @@ gds: finish
 	    FILL_IN=$(RESULTS)/6_1_merged.gds FILL_OUT=$(RESULTS)/6_final.gds $(PYTHON_EXE) flow/fill.py'
 
 final: gds
+
+# a small picture of the routed layout before fill, for the run records
+picture:
+	PICTURE_GDS=$(RESULTS)/6_1_merged.gds PICTURE_PNG=$(FLOW_BUILD)/reports/6_final.png $(PYTHON_EXE) flow/picture.py
 
 # the whole sign-off on the final layout
 signoff: final

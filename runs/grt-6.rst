@@ -44,3 +44,16 @@ overflow and better on the worst path::
 
 Of the 89 gcells, 64 are again at the east mouths (x 900 to 1,000 um). Neither route is near closure, which points at
 the mouths' load rather than the router.
+
+A second repair on the fresh route
+----------------------------------
+
+A scratch session (not a flow stage) read grt-7's database, routed it again from scratch, and ran a second repair on
+those routes (``repair_design``, setup and hold repair, detailed placement, incremental route)::
+
+   A0 wns -4.825 tns -50.8 hold -0.058
+   A1 wns -0.629 tns -1.9 hold 0.050
+
+Counted on the saved grid afterwards, 99 gcells overflow, 74 of them at x 900 to 1,000 um, the channels' east mouths.
+The second repair went into the committed global-route stage (commit 1a3abc6), and the mouths' last 48 um lost their
+rows (commit 42bc94f), run grt-8.

@@ -23,3 +23,4 @@ grt-4b,global route failed,-7.812,-353.1,-0.545,14,not run,1004564,57.0,as grt-4
 grt-5,global route failed,-0.321,-53.1,,14,not run,1004564,57.0,clock on Metal2-5; 14 of overflow taken on to repair (setup -7.812 to -0.321 on the global routes) and hold repair; antenna repair's incremental route stopped with GRT-0232 after 40 minutes
 grt-6,global route and repair,-9.749,-21.6,-0.231,52,not run,1004564,57.0,commit 3704cbe; area before repair; 14 before repair; repair to -0.321 on the first routes; after the incremental route 52 at the channels' east mouths and two point-data paths detoured (o21ai_1 driving 0.68 pF); no antenna repair; stage stopped on the overflow
 grt-7,global route and repair,-4.825,-50.8,-0.058,89,not run,1004564,57.0,commit 0cd064f flow (grt-6 plus a fresh global route of the repaired netlist); area before repair; 32 of the 89 at the east mouths near y 600; stage completed since overflow after repair is now printed rather than failed
+grt-7b,global route and repair (scratch),-0.629,-1.9,0.050,99,not run,,,scratch session on grt-7's database: fresh route and a second repair on its parasitics; 74 of the 99 at the east mouths; led to the second repair in the stage

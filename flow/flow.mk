@@ -7,7 +7,7 @@ COMMON := flow/lib.tcl
 ROADS := $(COMMON) flow/setup.tcl $(wildcard flow/sdc/*.sdc) /opt/signoff/sdc.tcl
 KIT_VARS := PLATFORM_DIR SRAM_DIR MACROS DONT_USE FLOW_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: synth floorplan scan grid place-global place ci-flow check-floorplan paths image clock cts clock-report route-global congestion \
+.PHONY: synth floorplan scan grid place-global place ci-flow check-floorplan paths image clock cts clock-report route-global-first route-global congestion \
   route-detail finish gds final picture signoff
 
 synth:
@@ -69,9 +69,17 @@ clock-report: cts
 	    tail -n 20 $(FLOW_BUILD)/logs/clock_$$corner.log; \
 	done; exit $$status
 
-route-global: cts
-	@$(STAGE) route-global $(RESULTS)/5_1_grt.odb -after cts -files $(ROADS) flow/route_global.tcl \
-	  -vars CLOCK_MIN_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ITERATIONS GRT_OVERFLOW_TO_REPAIR SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN $(KIT_VARS) -- $(OPENROAD) flow/route_global.tcl
+GRT_VARS := CLOCK_MIN_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ITERATIONS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+# the first global route, its overflow and timing reports, and a first repair on its parasitics
+route-global-first: cts
+	@$(STAGE) route-global-first $(RESULTS)/5_0_grt.odb -after cts -files $(ROADS) flow/route_global.tcl flow/repair.tcl \
+	  -vars $(GRT_VARS) GRT_OVERFLOW_TO_REPAIR $(KIT_VARS) -- $(OPENROAD) flow/route_global.tcl
+
+# a fresh global route of the repaired netlist and a second repair on its parasitics, in a session of its own
+route-global: route-global-first
+	@$(STAGE) route-global $(RESULTS)/5_1_grt.odb -after route-global-first -files $(ROADS) flow/route_repair.tcl flow/repair.tcl \
+	  -vars $(GRT_VARS) $(KIT_VARS) -- $(OPENROAD) flow/route_repair.tcl
 
 # congestion picture of the last global route, failed ones too: macros dark, gcells at 90% of capacity light,
 # overflowing gcells red

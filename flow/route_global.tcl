@@ -14,8 +14,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
 
 # the stage keeps a congested result, so that its overflow can be read, and fails at its end
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
-write_guides [stage_file 5_1_grt.guide]
-save_stage 5_1_grt.odb
+save_stage 5_0_grt_first.odb
 
 # overflow and fill of each gcell on its worst layer, from the router's own grid
 set grid [$block getGCellGrid]
@@ -132,47 +131,9 @@ if {$overflow(whole block) > $::env(GRT_OVERFLOW_TO_REPAIR)} {
   error "global routing left an overflow of $overflow(whole block)"
 }
 
-# repair on the global routes' parasitics, the moved cells' routes redone incrementally
-proc repair_on_routes {} {
-  global_route -start_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-  unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
-  detailed_placement
-  global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
-}
+# repair on the global routes' parasitics, the moved cells' routes redone incrementally; the fresh route and the
+# second repair are the next stage (flow/route_repair.tcl), in a session of their own
+source flow/repair.tcl
 repair_on_routes
-
-# the incremental route left 52 gcells of overflow and two detoured paths where the first route had 14 (run grt-6),
-# so the repaired netlist is routed again from scratch; that route detoured a few nets of the formatter's point
-# multiplexer round the crowded channel mouths (-4.825 ns, run grt-7), and a second repair on its routes took the
-# worst path to -0.629 ns with hold at +0.050 ns (a scratch run on grt-7's database)
-global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
-repair_on_routes
-
-# antenna diodes are left to the detailed-route stage: here the repair's own incremental route, which allows no
-# overflow, stopped with GRT-0232 after 40 minutes on the channel mouths' last few gcells (run grt-5)
 global_connect
-check_placement -verbose
-
-set left 0.0
-for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
-  for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
-    foreach layer $layers {
-      set left [expr {$left + max(0.0, double([$grid getUsage $layer $i $j]) - [$grid getCapacity $layer $i $j])}]
-    }
-  }
-}
-estimate_parasitics -global_routing
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-puts [format "FLOW 5_1_grt repaired wns %.3f tns %.1f hold %.3f overflow %.0f" $setup $total $hold $left]
-sta::redirect_file_begin [report_file 5_1_grt_repaired.timing]
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -group_path_count 5 -digits 3
-sta::redirect_file_end
-write_guides [stage_file 5_1_grt.guide]
-save_stage 5_1_grt.odb
+save_stage 5_0_grt.odb

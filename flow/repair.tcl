@@ -1,10 +1,12 @@
 # repair on the global routes' parasitics, the moved cells' routes redone incrementally; used by both global-route
-# stages
+# stages. Setup repair keeps every buffer: on the mouth floorplan, its removal of 29 buffers left the incremental
+# route with an edge usage of 65,535 (GRT-0229, an unsigned underflow), and without removal the same session routed
+# on with 11 gcells of overflow (a scratch session on the first route of commit e9c4099)
 proc repair_on_routes {} {
   global_route -start_incremental -allow_congestion
   estimate_parasitics -global_routing
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
   unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
   detailed_placement

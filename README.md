@@ -82,7 +82,8 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `make test` | the CI run (`.ci/run`): model tests, case regeneration check, the four-state reset check on the RTL, `signoff` lock, design, bench, coverage and mutants, the flow through placement with the early sign-off run and the floorplan check, and the scan shift through the placed netlist |
 | `make bench` | builds and runs the testbench with Verilator |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global and detailed placement, a database per stage |
-| `make route-global` | the clock tree, hold and setup repair, and global routing with repair on its parasitics |
+| `make route-global` | the clock tree, hold and setup repair, the first global route with a repair on its parasitics (`route-global-first`), then a fresh global route with a second repair, a session each |
+| `make picture` | a small picture of the routed layout before fill (`flow/picture.py`) |
 | `make gds` | detailed routing with decap and antenna rounds, the final database, netlist and DEF, and the filled GDS |
 | `make signoff` | the whole flow, then `signoff run signoff/noddy_clu.toml` on its results |
 | `make own-checks` | the project's own checks on the final layout |

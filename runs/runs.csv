@@ -24,3 +24,8 @@ grt-5,global route failed,-0.321,-53.1,,14,not run,1004564,57.0,clock on Metal2-
 grt-6,global route and repair,-9.749,-21.6,-0.231,52,not run,1004564,57.0,commit 3704cbe; area before repair; 14 before repair; repair to -0.321 on the first routes; after the incremental route 52 at the channels' east mouths and two point-data paths detoured (o21ai_1 driving 0.68 pF); no antenna repair; stage stopped on the overflow
 grt-7,global route and repair,-4.825,-50.8,-0.058,89,not run,1004564,57.0,commit 0cd064f flow (grt-6 plus a fresh global route of the repaired netlist); area before repair; 32 of the 89 at the east mouths near y 600; stage completed since overflow after repair is now printed rather than failed
 grt-7b,global route and repair (scratch),-0.629,-1.9,0.050,99,not run,,,scratch session on grt-7's database: fresh route and a second repair on its parasitics; 74 of the 99 at the east mouths; led to the second repair in the stage
+place-7,detailed placement,0.024,0.0,-0.362,10,not run,896110,53.9,commit 42bc94f in a clean clone: channels' east 48 um without rows; chain 7 borrows a reset flop (u_mbist.fail_q[0]) 870 um from its scan_out pin; overflow from the first global route of grt-8
+cts-3,clock tree and repair,0.011,0.0,0.046,not run,not run,999537,56.9,designed trunk on place-7; 815 branches from 2.160 to 2.560 ns at the slow corner (placement estimates); 61 trunk nets on a double-width rule
+grt-8a,global route failed,-7.260,-357.4,-0.532,10,not run,999537,56.9,commit 42bc94f/e9c4099: 10 gcells before repair (9 at the mouths' through-routes); the first repair's incremental route stopped with GRT-0229 (edge usage 65535) after repair_timing removed 29 buffers
+grt-8b,global route and repair (scratch),-1.757,-15.0,-0.092,11,not run,,,scratch sessions on grt-8a's first route: with buffer removal skipped the incremental route completed (11 gcells); with the trunk rule taken off instead it completed too but at 71 gcells and -3.517 ns (hold -2.112)
+grt-8,global route and repair,-1.464,-4.2,0.033,20,not run,1021168,57.5,commit 427eff7 in the clean clone (stages before global route from 42bc94f with unchanged inputs); fresh route -2.376 before the second repair; two paths into u_bank0.u_macro/A_MEN at -1.464 and -1.147; every other path -0.177 or better

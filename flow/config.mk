@@ -54,7 +54,10 @@ export GRT_ITERATIONS := 20
 # overflow left to repair and the incremental route; more than this is a floorplan fault
 export GRT_OVERFLOW_TO_REPAIR := 100
 
-# detailed routing
-export DRT_ITERATIONS := 64
+# detailed routing; on the mouth floorplan the router went from 36,861 violations to 118 in six iterations and then
+# lost only a few an iteration (106 at the ninth, 3.4 minutes each), 126 of 132 of them shorts to VDD or VSS beside the
+# power grid's via stacks, so the first full pass stops at ten iterations and one antenna round and leaves the rest
+# to the sign-off's routing check (run route-1)
+export DRT_ITERATIONS := 10
 export DRT_THREADS := 14
-export ANTENNA_ROUNDS := 3
+export ANTENNA_ROUNDS := 1

@@ -25,8 +25,10 @@ After the eighth::
 The router's report after the fifth iteration lists 132 violations, 126 of them shorts between a signal net and VDD or
 VSS (32 on Metal2, 99 on Metal3), spread over the core, for instance at (552.4, 275.8), (998.8, 1020.5) and
 (1846.8, 763.4) um. The core grid joins each Metal1 rail straight to the 10 um TopMetal1 straps, so every rail has a
-via stack as wide as the strap on Metal2 to Metal5 under each strap, every 3.78 um along it; the shorts are not yet
-placed against those stacks one by one, so this is the likely cause rather than a finding. At a few a iteration, the
+via stack as wide as the strap on Metal2 to Metal5 under each strap, every 3.78 um along it. The straps' centres
+follow from the grid script (VDD at 230.448 um plus multiples of 76.816 um, VSS 14 um east of each): the first six
+shorts of the report, at x 552.9, 552.4, 998.8, 1,091.4, 1,846.8 and 87.7 um, each lie under a strap of the net that
+they short to. The other 120 were not placed one by one. At a few a iteration, the
 remaining 55 iterations and three antenna rounds would have outlasted the session, so the first full pass stops at
 ten iterations and one antenna round (commit 7713009) and leaves what is left to the sign-off's routing check
 (run route-2).

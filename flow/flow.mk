@@ -8,7 +8,7 @@ ROADS := $(COMMON) flow/setup.tcl $(wildcard flow/sdc/*.sdc) /opt/signoff/sdc.tc
 KIT_VARS := PLATFORM_DIR SRAM_DIR MACROS DONT_USE FLOW_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 .PHONY: synth floorplan scan grid place-global place ci-flow check-floorplan paths image clock cts clock-report route-global-first route-global congestion \
-  route-detail finish gds final picture signoff
+  route-detail route-antenna finish gds final picture signoff
 
 synth:
 	@$(STAGE) synth $(RESULTS)/1_synth.v -files $(COMMON) flow/synth.tcl flow/sdc/func.sdc $(RTL_FILES) \
@@ -90,8 +90,13 @@ route-detail: route-global
 	@$(STAGE) route-detail $(RESULTS)/5_2_route.odb -after route-global -files $(ROADS) flow/route_detail.tcl flow/decap.tcl \
 	  -vars DRT_ITERATIONS DRT_THREADS ANTENNA_ROUNDS $(KIT_VARS) -- $(OPENROAD) flow/route_detail.tcl
 
-finish: route-detail
-	@$(STAGE) finish $(RESULTS)/6_final.odb -after route-detail -files $(ROADS) flow/finish.tcl \
+# the antenna repair again, after the detailed-route stage's own round stopped (run route-2)
+route-antenna: route-detail
+	@$(STAGE) route-antenna $(RESULTS)/5_3_antenna.odb -after route-detail -files $(ROADS) flow/route_antenna.tcl flow/decap.tcl \
+	  -vars DRT_ITERATIONS DRT_THREADS $(KIT_VARS) -- $(OPENROAD) flow/route_antenna.tcl
+
+finish: route-antenna
+	@$(STAGE) finish $(RESULTS)/6_final.odb -after route-antenna -files $(ROADS) flow/finish.tcl \
 	  -vars $(KIT_VARS) -- $(OPENROAD) flow/finish.tcl
 
 # the layout: cells and macros streamed from the final DEF, then density fill

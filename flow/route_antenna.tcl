@@ -1,0 +1,74 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_stage 5_2_route.odb
+set block [ord::get_db_block]
+
+# The detailed-route stage's antenna round stopped with ODB-0373 (a diode for a spare group's dont_touch tie net)
+# after some diodes had gone in unlegalized, so this stage takes every diode out again and repairs once more with the
+# tie nets free for the repair alone (run route-2). Decap and fill come out first and go back after the diodes.
+remove_fillers
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    odb::dbInst_destroy $inst
+    incr diodes
+  }
+}
+puts "FLOW 5_3_antenna diodes of the stopped round removed: $diodes"
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
+set before [check_antennas -report_file [report_file 5_3_antenna_before.antenna]]
+set failed [catch {repair_antennas -ratio_margin 30} message]
+foreach net $held {
+  $net setDoNotTouch 1
+}
+if {$failed} {
+  error "antenna repair stopped: $message"
+}
+set inserted 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    incr inserted
+  }
+}
+puts "FLOW 5_3_antenna nets before repair $before, diodes inserted $inserted ([llength $held] dont_touch nets freed for it)"
+
+# decap and fill back in the gaps, then the router on what the diodes touched; the stopped round's own refill placed
+# none, so the count is checked
+source flow/decap.tcl
+global_connect
+set spacers 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    incr spacers
+  }
+}
+puts "FLOW 5_3_antenna decap and fill cells: $spacers"
+if {$spacers < 100000} {
+  error "decap and fill went back as $spacers cells, against 133,348 before detailed routing"
+}
+check_placement -verbose
+set_thread_count $::env(DRT_THREADS)
+detailed_route -output_drc [report_file 5_3_antenna.drc] -output_maze [stage_file 5_3_antenna.maze] \
+  -droute_end_iter $::env(DRT_ITERATIONS) -or_seed 1 -verbose 1 -drc_report_iter_step 5
+set after [check_antennas -report_file [report_file 5_3_antenna.antenna]]
+
+set violations 0
+if {[file exists [report_file 5_3_antenna.drc]]} {
+  set channel [open [report_file 5_3_antenna.drc]]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+puts "FLOW 5_3_antenna violations $violations antenna nets $after"
+save_stage 5_3_antenna.odb
+report_stage 5_3_antenna 0

@@ -30,3 +30,4 @@ grt-8a,global route failed,-7.260,-357.4,-0.532,10,not run,999537,56.9,commit 42
 grt-8b,global route and repair (scratch),-1.757,-15.0,-0.092,11,not run,,,scratch sessions on grt-8a's first route: with buffer removal skipped the incremental route completed (11 gcells); with the trunk rule taken off instead it completed too but at 71 gcells and -3.517 ns (hold -2.112)
 grt-8,global route and repair,-1.464,-4.2,0.033,20,not run,1021168,57.5,commit 427eff7 in the clean clone (stages before global route from 42bc94f with unchanged inputs); fresh route -2.376 before the second repair; two paths into u_bank0.u_macro/A_MEN at -1.464 and -1.147; every other path -0.177 or better
 route-1,detailed route stopped,,,,20,106,,,grt-8's database; 36861 to 106 violations in nine iterations then a few an iteration; 126 of 132 at the fifth were shorts to VDD or VSS; stopped in the tenth iteration
+route-2,detailed route and antenna repair,,,,20,16,1021168,57.5,ten iterations (30 left) then the antenna stage: 437 stray diodes removed, 602 inserted, rerouted to 16 shorts to the supplies; 12 antenna nets left

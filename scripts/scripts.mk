@@ -11,7 +11,7 @@ xcheck:
 # the project's own checks on the final layout, each run even when an earlier one fails; a summary line each
 FINAL_DB := build/flow/results/6_final.odb
 own-checks:
-	@mkdir -p build/own; status=0; \
+	@mkdir -p build/own/logs build/own/reports; status=0; \
 	for corner in slow fast; do \
 	  CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=build/flow/results/6_final.spef CLOCK_CORNER=$$corner FLOW_BUILD=build/own \
 	    openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl > build/own/clock_$$corner.log 2>&1 || status=1; \

@@ -255,7 +255,9 @@ proc buffered_loads {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      # an antenna diode is no load, and a hold delay cell passes the chain on like a buffer
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend pending [$output getNet]

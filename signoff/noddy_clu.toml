@@ -59,6 +59,23 @@ from = ["u_tap.*"]
 to = ["u_mbist.*"]
 reason = "the BIST start level crosses from tck to clk through a two-stage synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done_q"]
+to = ["u_tap.*"]
+reason = "the BIST done level crosses from clk to tck through the test access port's two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q"]
+to = ["u_tap.dr_q"]
+reason = "the BIST fail flags enter the status register only while the synchronized done is high, after which they no longer change"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the test access port's own asynchronous reset (interface document, Resets), which clears its tck registers directly; its path is bounded to one tck period by the SDC's set_max_delay"
+
 # the test access port's registers take tck straight from its pin, while in shift mode the scan ports' registers sit at
 # the end of the core tree behind the root mux, so the two groups of port registers are clocked about 2 ns apart
 [[timing.offset]]

@@ -31,3 +31,5 @@ grt-8b,global route and repair (scratch),-1.757,-15.0,-0.092,11,not run,,,scratc
 grt-8,global route and repair,-1.464,-4.2,0.033,20,not run,1021168,57.5,commit 427eff7 in the clean clone (stages before global route from 42bc94f with unchanged inputs); fresh route -2.376 before the second repair; two paths into u_bank0.u_macro/A_MEN at -1.464 and -1.147; every other path -0.177 or better
 route-1,detailed route stopped,,,,20,106,,,grt-8's database; 36861 to 106 violations in nine iterations then a few an iteration; 126 of 132 at the fifth were shorts to VDD or VSS; stopped in the tenth iteration
 route-2,detailed route and antenna repair,,,,20,16,1021168,57.5,ten iterations (30 left) then the antenna stage: 437 stray diodes removed, 602 inserted, rerouted to 16 shorts to the supplies; 12 antenna nets left
+signoff-1,sign-off (partial),-2.706,-199.8,-1.309,20,16,1021168,57.5,commit 0da0aa4 clean clone; func slow setup -2.706 (299 endpoints); bist -49.9 and shift -44.6 setup on unbuffered BIST nets; shift hold -1.309; 12 antenna nets; 6 nets partly unextracted; whole run not finished at the stop
+own-scripts-3,own checks on the final layout,,,,,,,,clock slow 1.912-2.452 skew 0.540 and fast 0.841-1.164 skew 0.323 (partial parasitics on five trunk nets); spares fail (18 cells beyond 150 um; 2 groups over 50 um); decap, outline, scan shift and reset check pass

@@ -1,0 +1,95 @@
+First sign-off on the routed layout
+===================================
+
+.. image:: route-2.png
+
+The picture is the routed layout before fill (``make picture``): Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
+TopMetal1 violet, drawn over the memories' own layouts.
+
+What ran
+--------
+
+The clean clone's ``make signoff`` (commit 0da0aa4, run route-2's database) made the final database, netlist, DEF and
+extracted parasitics, and the filled GDS (``6_final.gds``, 99 MB), and then started ``signoff run
+signoff/noddy_clu.toml``. That whole run had not ended when the session had to stop, so it has no verdict; the
+checks that it finished are listed below. Beside it, two runs with ``--only`` and their own ``--out`` judged the
+timing group and a layout subset on the same files, and the project's own checks ran (runs/own-scripts-3.rst).
+
+Whole run, checks finished before the stop::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  placement    3 of 3 items passed
+   FAIL  structure    5 of 6 items passed
+   FAIL  antenna      0 of 1 items passed
+   FAIL  parasitics   0 of 3 items passed
+   FAIL  electrical   1 of 28 items passed
+   FAIL  crossings    4 of 6 items passed
+   FAIL  slack        51 of 60 items passed
+   PASS  corners      15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+
+``lock`` was N/A only because the clone lies outside the project's own folder; CI and the working copy compare it.
+Not finished, so not judged in this run: gatesim, mutants, rtl, macros, grid, routing, power, ir, drc, lvs, clocks,
+sdc, constrained, exceptions, levels, goals, faults, record.
+
+Misses
+------
+
+Timing (``--only timing``, the same figures as the whole run)::
+
+   FAIL  slack        51 of 60 items passed
+     setup/func/slow_1p08V_125C: -2.7057 ns, u_formatter.u_point_port.spare_valid_q/Q to u_bank0.u_macro/A_MEN;
+       299 of 16758 endpoints miss, by 199.8 ns in all
+     setup/bist/slow_1p08V_125C: -49.919 ns, u_mbist.command_data_q/Q to u_bank3.u_macro/A_DIN[57]
+     setup/bist/typ_1p20V_25C: -37.523 ns; setup/bist/fast_1p32V_m40C: -20.069 ns
+     setup/shift/slow_1p08V_125C: -44.618 ns, u_mbist.bist_sel_q/Q to u_bank3.u_macro/A_DIN[57]
+     setup/shift/typ_1p20V_25C: -22.884 ns
+     hold/shift/slow_1p08V_125C: -1.3086 ns, u_tap.start_q/Q to u_mbist.u_start_sync.sync_stage1_q/D (one endpoint)
+     hold/shift/typ_1p20V_25C: -0.878 ns; hold/shift/fast_1p32V_m40C: -0.63692 ns
+   FAIL  electrical   1 of 28 items passed
+     slew/func/slow_1p08V_125C: 2314 pins over; worst u_mask.u_macro/B_BM[0] 26.06 ns (at most 0.5952)
+     capacitance/func/slow_1p08V_125C: 71 pins over; worst u_line_buffer.g_read[2].word_q[27]/Q 422 fF (at most 300)
+     fanout/func/slow_1p08V_125C: 2 pins over; clkbuf_0_clock_tap_0_0_regs/X 16 (at most 8)
+     capacitance/bist/slow_1p08V_125C: 82 pins over; worst _65084_/Y 2399 fF; fanout 205 on it
+   FAIL  parasitics   0 of 3 items passed
+     6 of 59347 loaded nets have no or partial parasitics (unrouted or open?): spare_112_tie0_low, clock_north_0,
+     clock_rib_3_1, clock_north_2, clock_north_3 and 1 more
+   PASS  corners      15 of 15 items passed
+
+Functional mode meets setup at the typical and fast corners and hold at every corner; only its slow-corner setup
+misses. Layout subset (``--only placement,macros,grid,routing,antenna,power,ir``; placement and antenna had
+finished at the stop)::
+
+   PASS  placement    3 of 3 items passed
+   FAIL  antenna      nets: 12 nets break an antenna rule: trst_n on Metal2 at input7810/A (ratio 368.34, at most
+                      200.00), s_axis_tdata[20] on Metal2 at hold21536/A (ratio 200.01), _36321_ on Metal3 at
+                      _66009_/B (ratio 239.33) and 9 more
+
+Whole run only::
+
+   FAIL  structure    unread_input: s_axis_tdata[54], s_axis_tdata[55], s_axis_tdata[61]
+   FAIL  crossings    unlisted/func and unlisted/bist: 64 crossings with no [[crossing]] entry: u_mbist.done_q
+                      into the test access port's done synchronizer, u_mbist.fail_q into u_tap.dr_q, and trst_n
+
+Causes read from the database and the RTL
+-----------------------------------------
+
+- BIST and shift setup and most slew misses: in the final database an ``inv_1`` (``_65084_``) drives 240 pins,
+  the banks' ``A_DIN`` among them, and ``u_mbist.bist_sel_q`` drives 269 pins, the memories' mask pins among them.
+  Repair ran with the functional mode's case analysis, which holds the BIST select constant, so these nets were
+  never buffered.
+- Functional setup: the formatter's point read drives bank 0's memory enable through logic placed from x 1,600 um
+  to the bank at the array's north-west (the same two paths were -1.464 ns at global route, run grt-8).
+- Shift hold: the BIST start level from the test access port (on tck from its pin) into the start synchronizer's
+  first stage (on the core tree), one endpoint.
+- Parasitics: five clock trunk nets and one spare tie net have partial parasitics; their routing has not been
+  examined yet. The own clock report below reads the same extraction, so its latencies miss those nets' wires.
+- The unread inputs are reserved bits of both input formats (interface document, Input stream), and the crossings
+  are the test access port's done and fail-flag reads and its own reset; both are now listed in the configuration
+  (commits after 0da0aa4), and a run of ``--only crossings,structure`` on them follows below if it ended in time.

@@ -20,7 +20,8 @@ Utilization and outline                57.5% (51.5 to 62), core 2,284.3 x       
 Spare cells                            1,440 cells in 129 groups, 1.69% of cell    fail
                                        area; 18 logic cells beyond 150 um of a
                                        group (at 2,248, 1,533 um, the clock
-                                       corner); 2 groups over 50 um across
+                                       corner); 2 groups with a cell over 50 um
+                                       from their centre (worst 123.9 um)
 Decap                                  at least 70% of empty sites                 pass
 Scan shift, 8 chains, final netlist    1,936 cycles, every chain 934 to 936 long   pass
 Four-state reset check, final netlist  9 output ports known in each of 600 cycles  pass

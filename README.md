@@ -6,19 +6,22 @@ core points are joined by union-find four columns behind the counting pass, and 
 cluster label. Cluster records and configuration read-back leave on a 32-bit stream. The block is one flat level,
 `noddy_clu`, on IHP SG13G2 at 115 MHz, with 15 SRAM macros and four distance lanes.
 
-![global-route congestion](runs/grt-6.png)
+![routed layout](runs/route-2.png)
 
-The picture is the congestion of run grt-6 after global routing and repair: the ten line-buffer banks as five facing
-pairs on the west, the three flag memories on the east edge below the clock corner, and the mask memory and parent
-table on the south edge. Gcells at 90% of their capacity or more are light, overflowing ones red. The channels
-between the bank pairs are fenced during global placement to their own banks' cells, which took the overflow over
-the bank array from 7,314 gcells (grt-1) to 52, left at the channels' east mouths.
+The picture is the routed layout of run route-2 before fill: the ten line-buffer banks as five facing pairs on the
+west, the three flag memories on the east edge below the clock corner, and the mask memory and parent table on the
+south edge, under the TopMetal1 straps (violet) and Metal5 grid (red). The channels between the bank pairs are fenced
+during global placement to their own banks' cells, and each channel's last 48 um, its east mouth, has no rows, which
+took the global-route overflow over the bank array from 7,314 gcells (grt-1) to 20 (grt-8).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`. The RTL is frozen at commit 5a47689 and
-every figure below was made on it. Testbench figures are from commit 4b40976 and layout figures from the flow of
-commit 3704cbe (runs place-6, cts-2 and grt-6) and of the committed flow (grt-7), as the run records say.
+every figure below was made on it. Testbench figures are from commit 4b40976. Layout figures come from one clean
+clone of the repository whose `make signoff` began at commit 42bc94f and went on, as the flow was mended, to commit
+0da0aa4 (runs place-7, cts-3, grt-8, route-1, route-2, signoff-1, own-scripts-3); each later start redid only the
+stages whose inputs had changed. Configuration changes after 0da0aa4 (crossings, unread inputs, own-script fixes)
+are not in the sign-off figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,48 +29,57 @@ commit 3704cbe (runs place-6, cts-2 and grt-6) and of the committed flow (grt-7)
 | Linker budget, dense scene | 8,000 or less | 7,477 (the block's pace) | bench `test=workload` |
 | Logic cells at the first synthesis (plan 32,000) | LANES nearest 32,000 | 40,635 at LANES 6, 37,110 at LANES 4 | synth-1 |
 | Logic cells now, buffers and ties aside | 32,000 planned | 38,854 (49,355 with the mapper's buffers) | synthesis of 5a47689 |
-| Utilization at the start | 52% | 52.0% at floorplan, 53.8% after placement, 57.0% after the tree | place-6, cts-2 |
-| Placed worst setup slack, slow corner, ideal clock | -0.43 ns or better | -0.482 ns, TNS -0.9 ns | place-6 |
+| Utilization at the start | 52% | 52.0% at floorplan, 53.9% placed, 56.9% after the tree, 57.5% routed | place-7, cts-3, route-2 |
+| Placed worst setup slack, slow corner, ideal clock | -0.43 ns or better | +0.024 ns | place-7 |
 | Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
-| Spare cells | 1.5% of cell area, a group within 150 um | 2.00% at placement, 127 groups | place-6 (flow log); check not yet run on a final database |
-| Global route overflow | none | 14 gcells before repair; 52 after repair and the incremental route (grt-6), 89 after a fresh route of the repaired netlist (grt-7, the committed flow) | grt-6, grt-7 |
-| Setup on the global routes after repair, slow corner | no violation | grt-6: -9.749 ns on two detoured point-data paths, -0.654 ns on the rest, TNS -21.6 ns, hold -0.231 ns; grt-7: -4.825 ns, TNS -50.8 ns, hold -0.058 ns | grt-6, grt-7 |
-| Setup and hold, every mode and corner, extracted | no violation | not run | |
-| Insertion delay / skew | 3.0 ns / 0.6 ns | 2.181 to 2.580 ns at the slow corner from placement wires (estimate) | cts-2 |
-| Static IR drop at the workload power | 1.6% (2% at 1.25 times the power) | not run | |
-| Decap | 70% of empty sites | 95.1% on a placed copy | gds-1; not yet on a routed database |
-| Antenna, DRC, LVS on the filled GDS | none | not run | |
+| Spare cells | 1.5% of cell area, a group within 150 um | 1.69% of routed cell area; 18 cells beyond 150 um (fail) | own-scripts-3 |
+| Global route overflow | none | 10 gcells on the first route, 20 after two repairs | grt-8 |
+| Setup on the global routes after repair, slow corner | no violation | -1.464 ns, TNS -4.2 ns, hold +0.033 ns | grt-8 |
+| Detailed-route violations | none | 16 shorts to the supplies beside the grid's via stacks | route-2 |
+| Setup, functional mode, extracted | no violation | slow -2.706 ns (299 endpoints, TNS -199.8 ns); typical and fast met | signoff-1 |
+| Setup, BIST and shift modes, extracted | no violation | BIST -49.9 ns, shift -44.6 ns (slow): unbuffered BIST nets | signoff-1 |
+| Hold, every mode and corner, extracted | no violation | functional and BIST met; shift -1.309 ns, one endpoint | signoff-1 |
+| Insertion delay / skew | 3.0 ns / 0.6 ns | slow 1.912 to 2.452 ns, skew 0.540 ns; fast 0.841 to 1.164 ns, skew 0.323 ns (five trunk nets only partly extracted) | own-scripts-3 |
+| Static IR drop at the workload power | 1.6% (2% at 1.25 times the power) | not finished | signoff-1 |
+| Decap | 70% of empty sites | passes on the final layout | own-scripts-3 |
+| Antenna | none | 12 nets over the ratio (worst 368 against 200) | signoff-1 |
+| DRC, LVS on the filled GDS | none | not finished | signoff-1 |
+| Equivalence of the final netlist to the synthesized one | proved | 6 of 6 items passed | signoff-1 |
 
 ## Status
 
-Closed: the specification and interface documents, the design review table (the plan's findings, five from a second
-reading and one from global route), the reference model and its cases, the whole RTL at full size, frozen at
-5a47689, the self-checking testbench (12 runs, each passing against the model) with coverage and mutants over their
-bars, the constraints of the three modes, and the flow through placement and the clock tree on the designed
-floorplan with 8 scan chains, spare groups and the channel fences.
+Closed: the specification and interface documents, the design review table, the reference model and its cases, the
+whole RTL at full size, frozen at 5a47689, the self-checking testbench (12 runs, each passing against the model) with
+coverage and mutants over their bars, the constraints of the three modes, and the flow from synthesis to a filled
+GDS on the designed floorplan: 8 scan chains, the designed clock tree, spare groups, decap, detailed routing on
+Metal2 to Metal5, antenna repair, fill, and the final database, netlist, DEF and parasitics.
 
 Open:
 
-- The first full pass (routing, fill, GDS and `make signoff` from a clean checkout) has not completed. Global route
-  leaves 52 gcells of overflow at the bank channels' east mouths after repair, and two point-data paths that the
-  incremental route detoured miss setup by 9.7 ns (grt-6); the next floorplan pass must unload the mouths, starting
-  with the formatter's point-data multiplexer, which was placed as a chain through the channels' west mouths.
-  Antenna repair at global route stopped on the overflow (grt-5), so diodes are left to the detailed-route stage.
-  Detailed routing, the final database and the GDS have not been made, so no sign-off run in any mode exists and the
-  checks of layout, timing, power, IR, DRC and LVS are not run. The detailed-route, finish and GDS stages are written
-  and the GDS and fill scripts were run on a placed copy only (gds-1).
-- The project's own scripts on the final layout (`make own-checks`: clock insertion and skew at both corners on
-  extracted parasitics, spares, decap, utilization and outline, the scan shift through every chain and the
-  four-state reset check) wait for that layout. The scan shift and reset checks pass or fail on placed netlists as
-  `runs/own-scripts-1.rst` says.
+- The whole `signoff run` of the first full pass started on the final layout of a clean clone but had not ended when
+  the session stopped, so no run in every mode has a verdict yet; the checks it finished, and two runs of subsets,
+  are in `runs/signoff-1.rst`. Not yet judged on this layout: gatesim, rtl, macros, grid, routing, power, ir, drc,
+  lvs, clocks, sdc, constrained, exceptions, goals, faults and record (`runs/signoff.csv` does not exist yet).
+- Timing: functional setup misses by 2.706 ns at the slow corner on the formatter's point read into bank 0's memory
+  enable; the BIST data and select nets were never buffered, because repair ran under the functional mode's case
+  analysis (BIST -49.9 ns, shift -44.6 ns, 2,314 slew misses); shift-mode hold misses by 1.309 ns into the BIST
+  start synchronizer. Five clock trunk nets and a spare tie net are only partly extracted, not yet examined.
+- Routing: 16 shorts to VDD or VSS remain, beside the via stacks that join each Metal1 rail to every TopMetal1 strap
+  across the strap's full 10 um width (route-1, route-2); 12 nets break the antenna ratio. The detailed-route
+  stage's own antenna round stops with ODB-0373 and is redone by the antenna stage; it goes when that stage reruns.
+- Own checks: the spare check misses (18 cells beyond 150 um at the clock corner); the others pass on the final
+  layout. Their keys and every sign-off miss above stand in `signoff/pending`.
 - The locked planned size (64,000 cells) is twice the requirements' 32,000, listed in `signoff/pending`. At 4 lanes,
   the fewest accepted, the block has 38,854 logic cells, 21% over the plan.
 - Three mutant survivors are equivalent by hand arguments that no tool has checked, and three need runs far longer
   than the bench budget (runs/mutants-2.rst).
+- The kit's 64x64 SRAM has 256 Metal1 pin shapes off the 5 nm grid (gds-1), which the DRC deck may flag inside the
+  macros; the DRC has not finished on the full layout.
 
 The block is flat, so timing across a hierarchy does not apply. IR drop will be judged by the sign-off's ir check
-against the locked 1.6%, which is the 2% limit at 1.25 times the workload power; no own IR script is written.
+against the locked 1.6%, which is the 2% limit at 1.25 times the workload power; no own IR script is written, and
+the figure and its value scaled by 1.25 go here once the ir check has run.
 
 ## Tools
 

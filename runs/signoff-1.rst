@@ -33,10 +33,14 @@ Whole run, checks finished before the stop::
    PASS  corners      15 of 15 items passed
    PASS  equiv        6 of 6 items passed
    PASS  coverage     3 of 3 items passed
+   FAIL  clocks       12 of 15 items passed
+   PASS  sdc          30 of 30 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  macros       15 of 15 items passed
 
 ``lock`` was N/A only because the clone lies outside the project's own folder; CI and the working copy compare it.
-Not finished, so not judged in this run: gatesim, mutants, rtl, macros, grid, routing, power, ir, drc, lvs, clocks,
-sdc, constrained, exceptions, levels, goals, faults, record.
+Not finished, so not judged in this run: mutants, rtl, grid, routing, power, ir, drc, lvs, constrained,
+exceptions, levels, goals, faults, record. (The list above is as of the last look before the stop.)
 
 Misses
 ------
@@ -73,6 +77,9 @@ finished at the stop)::
 
 Whole run only::
 
+   FAIL  clocks       slew/func/typ_1p20V_25C: 390.96 ps (at most 150), u_mbist.bank_data_q[553]/CLK; 35 of 7657
+                      pins over; the same in the bist and shift modes
+
    FAIL  structure    unread_input: s_axis_tdata[54], s_axis_tdata[55], s_axis_tdata[61]
    FAIL  crossings    unlisted/func and unlisted/bist: 64 crossings with no [[crossing]] entry: u_mbist.done_q
                       into the test access port's done synchronizer, u_mbist.fail_q into u_tap.dr_q, and trst_n
@@ -92,4 +99,11 @@ Causes read from the database and the RTL
   examined yet. The own clock report below reads the same extraction, so its latencies miss those nets' wires.
 - The unread inputs are reserved bits of both input formats (interface document, Input stream), and the crossings
   are the test access port's done and fail-flag reads and its own reset; both are now listed in the configuration
-  (commits after 0da0aa4), and a run of ``--only crossings,structure`` on them follows below if it ended in time.
+  (commit cf5018c). A run of ``--only crossings,structure`` with that configuration on the same layout::
+
+     PASS  structure    7 of 7 items passed
+     PASS  crossings    9 of 9 items passed
+       note: listed with a reason, and not verified: other/trst_n
+
+- Clock slew: 35 clock pins see up to 391 ps at the typical corner against 150 ps; not yet traced to their
+  drivers, nor checked against the partly extracted trunk nets.

@@ -37,10 +37,15 @@ Whole run, checks finished before the stop::
    PASS  sdc          30 of 30 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  macros       15 of 15 items passed
+   PASS  power        4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  rtl          4 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  ir           2 of 2 items passed
 
 ``lock`` was N/A only because the clone lies outside the project's own folder; CI and the working copy compare it.
-Not finished, so not judged in this run: mutants, rtl, grid, routing, power, ir, drc, lvs, constrained,
-exceptions, levels, goals, faults, record. (The list above is as of the last look before the stop.)
+Not finished, so not judged in this run: routing, drc, lvs, constrained, exceptions, levels, goals, faults,
+record. (The list above is as of the last look before the stop.)
 
 Misses
 ------
@@ -75,7 +80,17 @@ finished at the stop)::
                       200.00), s_axis_tdata[20] on Metal2 at hold21536/A (ratio 200.01), _36321_ on Metal3 at
                       _66009_/B (ratio 239.33) and 9 more
 
+Static IR drop from the ir check's logs, at the workload power of 47.5 mW (the analysis' total), fed at the ten
+points of the configuration: VDD worst 2.40 mV (0.20%), VSS worst 2.03 mV (0.17%); at 1.25 times the power these
+scale to 0.25% and 0.21%, against the locked 1.6%.
+
 Whole run only::
+
+   FAIL  rtl          registers: 2116 of 7523 registers' next states differ from the RTL:
+                      u_line_buffer.below_intensity_q[0] to [4] and 2111 more
+                      macros: 20 of 3944 macro inputs differ from the RTL: u_bank9.u_macro/A_MEN, A_REN, ...
+                      note: 86 registers of the RTL have no partner: u_lanes.tag_phase_q[18],
+                      u_parser.floor_square_q[0], u_line_buffer.g_window[4].row_q[1][44] and 83 more
 
    FAIL  clocks       slew/func/typ_1p20V_25C: 390.96 ps (at most 150), u_mbist.bank_data_q[553]/CLK; 35 of 7657
                       pins over; the same in the bist and shift modes
@@ -105,5 +120,9 @@ Causes read from the database and the RTL
      PASS  crossings    9 of 9 items passed
        note: listed with a reason, and not verified: other/trst_n
 
+- RTL match: the final netlist is proved equal to the synthesized one (equiv) and passes the gate-level bench, but
+  2,116 registers' next states and 20 memory inputs differ from the RTL's in the rtl check, with 86 RTL registers
+  without a partner in the netlist; synthesis is known to merge equal registers, which is the first thing to look
+  at, but the cause has not been established.
 - Clock slew: 35 clock pins see up to 391 ps at the typical corner against 150 ps; not yet traced to their
   drivers, nor checked against the partly extracted trunk nets.

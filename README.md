@@ -41,13 +41,14 @@ are not in the sign-off figures.
 | Setup, BIST and shift modes, extracted | no violation | BIST -49.9 ns, shift -44.6 ns (slow): unbuffered BIST nets | signoff-1 |
 | Hold, every mode and corner, extracted | no violation | functional and BIST met; shift -1.309 ns, one endpoint | signoff-1 |
 | Insertion delay / skew | 3.0 ns / 0.6 ns | slow 1.912 to 2.452 ns, skew 0.540 ns; fast 0.841 to 1.164 ns, skew 0.323 ns (five trunk nets only partly extracted) | own-scripts-3 |
-| Static IR drop at the workload power | 1.6% (2% at 1.25 times the power) | not finished | signoff-1 |
+| Static IR drop at the workload power | 1.6% (2% at 1.25 times the power) | VDD 0.20%, VSS 0.17% at 47.5 mW (0.25% and 0.21% scaled by 1.25) | signoff-1 |
 | Decap | 70% of empty sites | passes on the final layout | own-scripts-3 |
 | Antenna | none | 12 nets over the ratio (worst 368 against 200) | signoff-1 |
 | DRC, LVS on the filled GDS | none | not finished | signoff-1 |
 | Equivalence of the final netlist to the synthesized one | proved | 6 of 6 items passed | signoff-1 |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 items passed | signoff-1 |
 | Clock slew at register pins, typical corner | 150 ps | 391 ps, 35 of 7,657 pins over | signoff-1 |
+| Final netlist against the RTL (rtl check) | every register and memory input matches | 2,116 registers and 20 memory inputs differ; 86 RTL registers without a partner | signoff-1 |
 
 ## Status
 
@@ -62,9 +63,10 @@ Open:
 - The whole `signoff run` of the first full pass started on the final layout of a clean clone but had not ended when
   the session stopped, so no run in every mode has a verdict yet; the checks it finished, and two runs of subsets,
   are in `runs/signoff-1.rst`. Passed there: design, size, bench, placement, corners, equiv, coverage, sdc,
-  gatesim and macros (structure and crossings on a rerun with the mended configuration). Not yet judged on this
-  layout: mutants, rtl, grid, routing, power, ir, drc, lvs, constrained, exceptions, goals, faults and record
-  (`runs/signoff.csv` does not exist yet).
+  gatesim, macros, power, mutants, grid and ir (structure and crossings on a rerun with the mended configuration).
+  Failed there besides timing, antenna and clocks: rtl (2,116 registers' next states differ from the RTL, cause not
+  established). Not yet judged on this layout: routing, drc, lvs, constrained, exceptions, goals, faults and
+  record (`runs/signoff.csv` does not exist yet).
 - Timing: functional setup misses by 2.706 ns at the slow corner on the formatter's point read into bank 0's memory
   enable; the BIST data and select nets were never buffered, because repair ran under the functional mode's case
   analysis (BIST -49.9 ns, shift -44.6 ns, 2,314 slew misses); shift-mode hold misses by 1.309 ns into the BIST
@@ -83,8 +85,8 @@ Open:
   macros; the DRC has not finished on the full layout.
 
 The block is flat, so timing across a hierarchy does not apply. IR drop will be judged by the sign-off's ir check
-against the locked 1.6%, which is the 2% limit at 1.25 times the workload power; no own IR script is written, and
-the figure and its value scaled by 1.25 go here once the ir check has run.
+against the locked 1.6%, which is the 2% limit at 1.25 times the workload power; no own IR script is written. Run
+signoff-1 gives VDD 0.20% and VSS 0.17% at 47.5 mW, 0.25% and 0.21% scaled by 1.25.
 
 ## Tools
 

@@ -42,10 +42,10 @@ Whole run, checks finished before the stop::
    FAIL  rtl          4 of 6 items passed
    PASS  grid         7 of 7 items passed
    PASS  ir           2 of 2 items passed
+   FAIL  lvs          10 of 12 items passed
 
 ``lock`` was N/A only because the clone lies outside the project's own folder; CI and the working copy compare it.
-Not finished, so not judged in this run: routing, drc, lvs, constrained, exceptions, levels, goals, faults,
-record. (The list above is as of the last look before the stop.)
+Not finished, so not judged in this run: routing, drc, constrained, exceptions, levels, goals, faults, record. (The list above is as of the last look before the stop.)
 
 Misses
 ------
@@ -86,6 +86,11 @@ scale to 0.25% and 0.21%, against the locked 1.6%.
 
 Whole run only::
 
+   FAIL  lvs          opens: 5 opens: clock_north_0 is in 4 pieces, clock_rib_3_1 in 3, clock_north_2 in 5,
+                      clock_north_3 in 3, clock_delay_11 in 2
+                      shorts: 2 shorts: VDD with net17386 and _18059_; VSS with _15341_ and _21786_
+                      note: the kit's memories are black boxes, not checked inside
+
    FAIL  rtl          registers: 2116 of 7523 registers' next states differ from the RTL:
                       u_line_buffer.below_intensity_q[0] to [4] and 2111 more
                       macros: 20 of 3944 macro inputs differ from the RTL: u_bank9.u_macro/A_MEN, A_REN, ...
@@ -110,8 +115,10 @@ Causes read from the database and the RTL
   to the bank at the array's north-west (the same two paths were -1.464 ns at global route, run grt-8).
 - Shift hold: the BIST start level from the test access port (on tck from its pin) into the start synchronizer's
   first stage (on the core tree), one endpoint.
-- Parasitics: five clock trunk nets and one spare tie net have partial parasitics; their routing has not been
-  examined yet. The own clock report below reads the same extraction, so its latencies miss those nets' wires.
+- Parasitics and LVS: five clock trunk nets, routed on the double-width rule, are open in the layout (lvs: in 2 to
+  5 pieces each), which is why they have only partial parasitics; one spare tie net is partly extracted too. The own
+  clock report reads the same extraction, so its latencies miss those nets' wires. The two LVS shorts join VDD and
+  VSS to signal nets that the router's last report also lists as shorts.
 - The unread inputs are reserved bits of both input formats (interface document, Input stream), and the crossings
   are the test access port's done and fail-flag reads and its own reset; both are now listed in the configuration
   (commit cf5018c). A run of ``--only crossings,structure`` with that configuration on the same layout::

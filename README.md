@@ -44,7 +44,8 @@ are not in the sign-off figures.
 | Static IR drop at the workload power | 1.6% (2% at 1.25 times the power) | VDD 0.20%, VSS 0.17% at 47.5 mW (0.25% and 0.21% scaled by 1.25) | signoff-1 |
 | Decap | 70% of empty sites | passes on the final layout | own-scripts-3 |
 | Antenna | none | 12 nets over the ratio (worst 368 against 200) | signoff-1 |
-| DRC, LVS on the filled GDS | none | not finished | signoff-1 |
+| LVS on the filled GDS | clean | 5 opens on clock trunk nets, 2 supply shorts | signoff-1 |
+| DRC on the filled GDS | none | not finished | signoff-1 |
 | Equivalence of the final netlist to the synthesized one | proved | 6 of 6 items passed | signoff-1 |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 items passed | signoff-1 |
 | Clock slew at register pins, typical corner | 150 ps | 391 ps, 35 of 7,657 pins over | signoff-1 |
@@ -65,13 +66,13 @@ Open:
   are in `runs/signoff-1.rst`. Passed there: design, size, bench, placement, corners, equiv, coverage, sdc,
   gatesim, macros, power, mutants, grid and ir (structure and crossings on a rerun with the mended configuration).
   Failed there besides timing, antenna and clocks: rtl (2,116 registers' next states differ from the RTL, cause not
-  established). Not yet judged on this layout: routing, drc, lvs, constrained, exceptions, goals, faults and
+  established) and lvs (five clock trunk nets open, two supply shorts). Not yet judged on this layout: routing, drc, constrained, exceptions, goals, faults and
   record (`runs/signoff.csv` does not exist yet).
 - Timing: functional setup misses by 2.706 ns at the slow corner on the formatter's point read into bank 0's memory
   enable; the BIST data and select nets were never buffered, because repair ran under the functional mode's case
   analysis (BIST -49.9 ns, shift -44.6 ns, 2,314 slew misses); shift-mode hold misses by 1.309 ns into the BIST
-  start synchronizer; 35 clock pins exceed the 150 ps clock slew at the typical corner. Five clock trunk nets and a
-  spare tie net are only partly extracted, not yet examined.
+  start synchronizer; 35 clock pins exceed the 150 ps clock slew at the typical corner. Five clock trunk nets, routed on
+  the double-width rule, are open in the layout (lvs), so they are only partly extracted.
 - Routing: 16 shorts to VDD or VSS remain, beside the via stacks that join each Metal1 rail to every TopMetal1 strap
   across the strap's full 10 um width (route-1, route-2); 12 nets break the antenna ratio. The detailed-route
   stage's own antenna round stops with ODB-0373 and is redone by the antenna stage; it goes when that stage reruns.

@@ -84,3 +84,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_kpoint"
 max = 11000
+
+# outline fixed at RTL freeze: 2,304.48 x 1,546.02 um die, 3:2, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3562000
+max = 3563500

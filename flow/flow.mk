@@ -8,7 +8,7 @@ ROADS := $(COMMON) flow/setup.tcl $(wildcard flow/sdc/*.sdc) /opt/signoff/sdc.tc
 KIT_VARS := PLATFORM_DIR SRAM_DIR MACROS DONT_USE FLOW_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 .PHONY: synth floorplan scan grid place-global place ci-flow check-floorplan paths image clock cts clock-report route-global-first route-global congestion \
-  route-detail route-antenna finish gds final picture signoff
+  route-detail route-antenna finish gds final picture floorplan-picture signoff
 
 synth:
 	@$(STAGE) synth $(RESULTS)/1_synth.v -files $(COMMON) flow/synth.tcl flow/sdc/func.sdc $(RTL_FILES) \
@@ -17,7 +17,7 @@ synth:
 floorplan: synth
 	@$(STAGE) floorplan $(RESULTS)/2_1_floorplan.odb -files $(RESULTS)/1_synth.v $(RESULTS)/1_synth.instances \
 	  $(ROADS) flow/floorplan.tcl flow/pins.tcl \
-	  -vars CORE_UTILIZATION CORE_ASPECT CELL_AREA $(KIT_VARS) -- $(OPENROAD) flow/floorplan.tcl
+	  -vars CORE_SITES CORE_ROWS $(KIT_VARS) -- $(OPENROAD) flow/floorplan.tcl
 
 scan: floorplan
 	@$(STAGE) scan $(RESULTS)/2_2_scan.odb -after floorplan -files $(ROADS) flow/scan.tcl \
@@ -110,6 +110,14 @@ final: gds
 # a small picture of the routed layout before fill, for the run records
 picture:
 	PICTURE_GDS=$(RESULTS)/6_1_merged.gds PICTURE_PNG=$(FLOW_BUILD)/reports/6_final.png $(PYTHON_EXE) flow/picture.py
+
+# the floorplan with the macros named and the cells coloured by unit, from any placed database (FLOORPLAN_DB)
+FLOORPLAN_DB ?= $(RESULTS)/6_final.odb
+floorplan-picture:
+	mkdir -p $(FLOW_BUILD)/reports
+	UNITS_DB=$(FLOORPLAN_DB) UNITS_LIST=$(FLOW_BUILD)/reports/floorplan.units $(OPENROAD) flow/units.tcl
+	$(PYTHON_EXE) flow/units.py $(FLOW_BUILD)/reports/floorplan.units $(FLOW_BUILD)/reports/floorplan.png
+	rm $(FLOW_BUILD)/reports/floorplan.units
 
 # the whole sign-off on the final layout
 signoff: final

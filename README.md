@@ -132,6 +132,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `make place` | synthesis, floorplan, scan replacement, power grid, global and detailed placement, a database per stage |
 | `make route-global` | the clock tree, hold and setup repair, the first global route with a repair on its parasitics (`route-global-first`), then a fresh global route with a second repair, a session each |
 | `make picture` | a small picture of the routed layout before fill (`flow/picture.py`) |
+| `make floorplan-picture [FLOORPLAN_DB=...]` | the floorplan of the final database, or of any placed one: macros named, standard cells coloured by unit, no routing (`build/flow/reports/floorplan.png`) |
 | `make gds` | detailed routing with decap and antenna rounds, the final database, netlist and DEF, and the filled GDS |
 | `make signoff` | the whole flow, then `signoff run signoff/noddy_clu.toml` on its results |
 | `make own-checks` | the project's own checks on the final layout |

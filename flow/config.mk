@@ -18,10 +18,10 @@ export DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg
 export ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
 
 # floorplan
-export CORE_UTILIZATION := 0.52
-export CORE_ASPECT := 1.5
-# empty: the standard-cell area is taken from the synthesized netlist
-export CELL_AREA ?=
+# the outline fixed at RTL freeze: a 2,284.32 x 1,523.34 um core, 4,759 sites by 403 rows, in a 2,304.48 x 1,546.02 um
+# die, sized from the frozen netlist at 52% and 3:2
+export CORE_SITES := 4759
+export CORE_ROWS := 403
 
 # signals on Metal1 to Metal5, the pins on Metal2 and Metal3
 export MIN_ROUTING_LAYER := Metal2

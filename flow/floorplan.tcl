@@ -36,17 +36,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {$::env(CELL_AREA) ne ""} {
-  puts "FLOW standard-cell area $cell_area um2 from the netlist, replaced by CELL_AREA $::env(CELL_AREA)"
-  set cell_area $::env(CELL_AREA)
-}
-
-# outline: a 3:2 core at the starting utilization, on whole sites and rows
+# outline: fixed at RTL freeze, where a 3:2 core on whole sites and rows held the cells and macros at 52%; a later
+# netlist keeps it, so the die area stays that of the specification
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+set core_width [expr {$::env(CORE_SITES) * $site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

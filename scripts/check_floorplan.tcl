@@ -28,9 +28,6 @@ proc um {value} {
 puts "checking $database"
 
 # flow settings
-expect {$::env(CORE_UTILIZATION) == 0.52} "starting utilization setting is 52% ($::env(CORE_UTILIZATION))"
-expect {$::env(CORE_ASPECT) == 1.5} "outline aspect setting is 3:2 ($::env(CORE_ASPECT))"
-expect {$::env(CELL_AREA) eq ""} "outline sized from the synthesized netlist, not from a typed area ('$::env(CELL_AREA)')"
 set layers [lmap layer [[ord::get_db_tech] getLayers] {
   expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}
 }]
@@ -45,6 +42,8 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 expect {abs($core_width / $core_height - 1.5) < 0.015} [format "core %.1f x %.1f um is 3:2 within 1%%" $core_width $core_height]
 expect {abs([um [$die dx]] / [um [$die dy]] - 1.5) < 0.015} [format "die %.1f x %.1f um is 3:2 within 1%%" [um [$die dx]] [um [$die dy]]]
+expect {abs([um [$die dx]] - 2304.48) < 0.005 && abs([um [$die dy]] - 1546.02) < 0.005} \
+  [format "die %.2f x %.2f um is the outline fixed at RTL freeze, 2,304.48 x 1,546.02 um" [um [$die dx]] [um [$die dy]]]
 set cell_area 0.0
 set macros {}
 set cells {}

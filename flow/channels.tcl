@@ -93,6 +93,55 @@ foreach inst [$channel_block getInsts] {
 }
 set channel_member [dict merge $channel_member $second_pass]
 
+# the BIST command copy of a bank pair sits in that pair's channel (its nets fan out too far for the rules above)
+set copies 0
+foreach entry $channel_list {
+  lassign $entry pair lower upper
+  regexp {u_bank(\d+)} [$lower getName] -> bank
+  set copy "u_bist_pair[expr {$bank / 2}]."
+  foreach inst [$channel_block getInsts] {
+    if {[string first $copy [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+      dict set channel_member [$inst getName] $pair
+      incr copies
+    }
+  }
+}
+# select, enable, write, read, six address bits and the background bit in each of five copies
+if {$copies != 55} {
+  error "expected 55 BIST command copy registers for the bank pairs (u_bist_pair*), found $copies"
+}
+
+# a cell with inputs from two pairs never sits inside a fence, since one of its inputs would then cross the banks;
+# the point multiplexer's OR tree is such a cell and belongs east of the array
+proc input_pairs {inst} {
+  set pairs [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [$other getInst]
+      set position [lsearch -exact $::channel_banks $driver]
+      if {$position >= 0} {
+        dict set pairs [expr {$position / 2}] 1
+      } elseif {[dict exists $::channel_member [$driver getName]]} {
+        dict set pairs [dict get $::channel_member [$driver getName]] 1
+      }
+    }
+  }
+  return [dict keys $pairs]
+}
+set mixed {}
+dict for {name pair} $channel_member {
+  if {[llength [input_pairs [$channel_block findInst $name]]] > 1} {
+    lappend mixed $name
+  }
+}
+foreach name $mixed {
+  dict unset channel_member $name
+}
+puts "FLOW channel cells: $copies BIST copy registers by name, [llength $mixed] cells with inputs from two pairs left out"
+
 # each channel's box, the rows' halo left out, and its fence: the middle 80 um, which leaves a strip beside each
 # bank's pins for the hold cells that come with the tree
 set channel_boxes {}

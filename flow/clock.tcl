@@ -330,7 +330,9 @@ puts "FLOW clock: $removed delay buffers of the tree builder removed"
 # then ran round the end of the bank array: 391 ps of clock slew at the typical corner on 35 register pins below and
 # above bank 9 (run signoff-1, against 150 ps). A leaf net whose sinks lie in more than one of the array's horizontal
 # slots (between two banks, or below or above them, within the array's width) keeps the slot with most sinks, and
-# each other slot's sinks go on a copy of the driver at their centre, fed from the driver's input.
+# each other slot's sinks go on a copy of the driver at their centre, fed from the driver's input. A driver outside
+# the one slot that holds all its sinks moves to their centre: five of the BIST's read registers above bank 1 hung on a
+# leaf buffer 200 um away below the bank, 199.5 ps at the typical corner (run signoff-3).
 set bank_rows [lsort -real -index 0 [lmap box [macro_boxes RM_IHPSG13_1P_64x64_c2_bm_bist] {list [lindex $box 1] [lindex $box 3]}]]
 set array_left [lindex $banks 0]
 set array_right [lindex $banks 2]
@@ -348,6 +350,7 @@ proc array_slot {x y} {
   return $slot
 }
 set slot_copies 0
+set slot_moves 0
 foreach net [$block getNets] {
   set driver [net_driver $net]
   if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
@@ -359,6 +362,22 @@ foreach net [$block getNets] {
     dict lappend slots [array_slot [to_micron $x] [to_micron $y]] $iterm
   }
   set inside [lmap key [dict keys $slots] {expr {$key ne "outside" ? $key : [continue]}}]
+  if {[dict size $slots] == 1 && [llength $inside] == 1} {
+    lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+    if {[array_slot [to_micron $driver_x] [to_micron $driver_y]] ne [lindex $inside 0]} {
+      set members [dict get $slots [lindex $inside 0]]
+      set x 0.0
+      set y 0.0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found member_x member_y
+        set x [expr {$x + [to_micron $member_x] / [llength $members]}]
+        set y [expr {$y + [to_micron $member_y] / [llength $members]}]
+      }
+      $driver setLocation [micron [expr {round($x / $::site_width) * $::site_width}]] \
+        [micron [expr {round($y / $::row_height) * $::row_height}]]
+      incr slot_moves
+    }
+  }
   if {[llength $inside] < 2} continue
   set keep [lindex [lsort -integer -decreasing -index 1 [lmap key $inside {list $key [llength [dict get $slots $key]]}]] 0 0]
   foreach key $inside {
@@ -379,7 +398,7 @@ foreach net [$block getNets] {
     incr slot_copies
   }
 }
-puts "FLOW clock: $slot_copies driver copies for leaf nets across a bank"
+puts "FLOW clock: $slot_copies driver copies for leaf nets across a bank, $slot_moves drivers moved to the slot of all their sinks"
 
 # the builder gave the root of some taps' trees sixteen children (clkbuf_0_clock_tap_0_0_regs and _0_2_regs, against
 # the kit's fanout limit of 8, run signoff-1), so a tree net with more than 8 loads is split in x order into groups of
@@ -503,7 +522,9 @@ foreach iterm $macro_pins {
 # rest of one tap's tree, from the tap's net. Stages of buf_2 go ahead of each branch that starts more than
 # clock_window before the latest one ends, never so many that it would end after it, and the stages that every branch
 # of a tap wants go once ahead of the tap. A stage counts 0.2 ns at first, then as measured (the slowest tenth).
-set clock_window 0.35
+# The window was 0.35 ns, and the branches' spread of 0.40 ns here became a skew of 0.598 ns at the slow corner on the
+# extracted layout (run signoff-3), so it is 0.2 ns to keep the final skew near 0.5 ns.
+set clock_window 0.2
 set stage_delay 0.2
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -9,8 +9,7 @@ report_stage 4_0_clock
 # setup, then hold; the macros' input hold at the slow corner is 0.7 to 1.1 ns, so the kit's delay cells,
 # kept from synthesis, are allowed here
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+repair_hold_all_modes $::env(HOLD_SLACK_MARGIN)
 
 # In shift mode the TAP takes tck straight from the pin and the BIST start synchronizer sits at the end of the core
 # tree, so the TAP's start register reached the synchronizer's first stage 1.309 ns too early at the slow corner and

@@ -123,17 +123,41 @@ proc check_supplies {} {
 }
 
 # electrical repair with the scan controls free: they are constants under the functional case analysis, so
-# repair_design would leave their nets unbuffered. The BIST select stays held: freeing it too (with 20% slew and
-# capacitance margins) buffered the banks' shared write and select nets into trees whose buffers sat in one
-# channel and drove pins in the next, across the banks, and the first global route overflowed by 23,700 gcells,
-# most of it over the bank array (run grt-9); those nets need a buffer per channel first.
-proc repair_design_all_modes {} {
-  set held [list [get_ports scan_en] [get_ports scan_mode]]
-  foreach object $held {
-    unset_case_analysis $object
+# repair_design would leave their nets unbuffered. The BIST selects are constants too, and with them the BIST side of
+# the macros' inputs, which was left unbuffered (205 pins and 2.4 pF on the background bit, run signoff-3), so a
+# second pass frees every BIST select register, the controller's and each command copy's. The copies keep those nets
+# within one channel or beside one macro; freeing the one shared select before the copies existed buffered the banks'
+# nets into trees across the banks (run grt-9).
+proc bist_selects {} {
+  set pins [get_pins {u_mbist.bist_sel_q/Q u_bist_*.select_q/Q}]
+  if {[llength $pins] != 11} {
+    error "expected the BIST controller's select and its 10 copies, found [llength $pins] select pins"
   }
-  repair_design
-  foreach object $held {
-    set_case_analysis 0 $object
+  return $pins
+}
+proc repair_design_all_modes {} {
+  foreach held [list [list [get_ports scan_en] [get_ports scan_mode]] [bist_selects]] {
+    foreach object $held {
+      unset_case_analysis $object
+    }
+    repair_design
+    foreach object $held {
+      set_case_analysis 0 $object
+    }
+  }
+}
+
+# hold in the functional mode, then in the BIST mode, which differs from it only in the selects' case value: a
+# command copy sits beside its macro, so its paths to the macro pins are short against their 0.7 to 1.1 ns input hold
+proc repair_hold_all_modes {margin} {
+  unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose
+  set selects [bist_selects]
+  foreach pin $selects {
+    set_case_analysis 1 $pin
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose
+  foreach pin $selects {
+    set_case_analysis 0 $pin
   }
 }

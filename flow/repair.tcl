@@ -7,8 +7,7 @@ proc repair_on_routes {} {
   estimate_parasitics -global_routing
   repair_design_all_modes
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
-  unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+  repair_hold_all_modes $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 }

@@ -25,11 +25,23 @@ foreach inst [$spare_block getInsts] {
     set spare_cell_area [expr {$spare_cell_area + [to_micron [$master getWidth]] * [to_micron [$master getHeight]]}]
   }
 }
-# the clock corner holds no logic at this point and gets the tree's root cells later: 18 of them ended beyond 150 um
-# of every group (own check on run signoff-1's layout), so the clock pin counts as a logic cell here
-set spare_clock [[$spare_block findBTerm clk] getBBox]
-lappend spare_cells [list [to_micron [expr {([$spare_clock xMin] + [$spare_clock xMax]) / 2}]] \
-  [to_micron [expr {([$spare_clock yMin] + [$spare_clock yMax]) / 2}]]]
+# the clock corner holds no logic at this point and gets the tree's root and trunk cells later, over its whole width
+# and down to the flag memories: with only the clk pin counted, 10 of them ended 225 um from the group there (own check
+# on run signoff-3's layout), so points every 50 um over the corner count as logic cells here
+set spare_corner_left 1e9
+set spare_corner_bottom 0.0
+foreach inst [$spare_block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x16_c2_bm_bist"} {
+    set spare_corner_left [expr {min($spare_corner_left, [to_micron [[$inst getBBox] xMin]] - 88.0)}]
+    set spare_corner_bottom [expr {max($spare_corner_bottom, [to_micron [[$inst getBBox] yMax]])}]
+  }
+}
+set spare_die [$spare_block getCoreArea]
+for {set x $spare_corner_left} {$x <= [to_micron [$spare_die xMax]]} {set x [expr {$x + 50.0}]} {
+  for {set y $spare_corner_bottom} {$y <= [to_micron [$spare_die yMax]]} {set y [expr {$y + 50.0}]} {
+    lappend spare_cells [list $x $y]
+  }
+}
 foreach blockage [$spare_block getBlockages] {
   set box [$blockage getBBox]
   lappend spare_keepouts [list [to_micron [$box xMin]] [to_micron [$box yMin]] [to_micron [$box xMax]] [to_micron [$box yMax]]]

@@ -43,6 +43,10 @@ yosys memory_map
 yosys setattr -unset init
 yosys synth -top $::env(DESIGN) -noabc
 
+# the BIST command copies share every input, so after the flatten opt would merge them back into one register, the
+# one that drove 205 macro pins (run signoff-3)
+yosys setattr -set keep 1 {clu_mbist_copy*/t:$_DFF*}
+
 # flops take the name of the register bit they hold; until the flatten no alias may be purged, or an
 # output port's name would win over the register's
 yosys splitnets

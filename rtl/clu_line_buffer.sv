@@ -478,33 +478,47 @@ module clu_line_buffer (
     end
   end
 
-  // the formatter's word is registered in the channel of its bank pair, banks 2k and 2k + 1, and selected
-  // in the next cycle, because the bank read leaves no time for the select and the way to the formatter
+  // The formatter's word is registered in the channel of its bank pair, banks 2k and 2k + 1, because the bank read
+  // leaves no time for the way to the formatter. A pair not read loads zero, so only an OR of the five words is left
+  // after the channels, east of the array; an AND-OR select after the registers was chained from channel to channel
+  // round the array's end (-2.7 ns at the slow corner, run signoff-3). A pair that held the last word loads too, to
+  // clear it.
   logic [44:0]      point_word [PAIRS];
-  logic [PAIRS-1:0] point_clk;
+  logic [PAIRS-1:0] point_chosen;
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_point
     logic [44:0] word_q;
+    logic        word_clk;
+
+    assign point_chosen[pair] = point_bank_q[2 * pair +: 2] != 2'b00;
 
     clu_clock_gate u_point_gate (
       .clk         (clk),
-      .enable      (point_pending_q && point_bank_q[2 * pair +: 2] != 2'b00),
+      .enable      (point_pending_q && (point_chosen[pair] || point_pair_q[pair])),
       .test_enable (scan_en),
-      .gated_clk   (point_clk[pair])
+      .gated_clk   (word_clk)
     );
 
-    always_ff @(posedge point_clk[pair]) begin
-      word_q <= point_bank_q[2 * pair + 1] ? bank_dout[2 * pair + 1][44:0] : bank_dout[2 * pair][44:0];
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_q <= '0;
+      end else if (point_bank_q[2 * pair + 1]) begin
+        word_q <= bank_dout[2 * pair + 1][44:0];
+      end else if (point_bank_q[2 * pair]) begin
+        word_q <= bank_dout[2 * pair][44:0];
+      end else begin
+        word_q <= '0;
+      end
     end
 
     assign point_word[pair] = word_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (point_pending_q) begin
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        point_pair_q[pair] <= point_bank_q[2 * pair +: 2] != 2'b00;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_pair_q <= '0;
+    end else if (point_pending_q) begin
+      point_pair_q <= point_chosen;
     end
   end
 
@@ -512,7 +526,7 @@ module clu_line_buffer (
   always_comb begin
     point_data = '0;
     for (int pair = 0; pair < PAIRS; pair++) begin
-      point_data[44:0] = point_data[44:0] | (point_pair_q[pair] ? point_word[pair] : 45'd0);
+      point_data[44:0] = point_data[44:0] | point_word[pair];
     end
   end
 

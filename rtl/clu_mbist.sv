@@ -107,6 +107,12 @@ module clu_mbist (
   logic        command_data_q;
   logic        command_expect_q;
 
+  logic        bank_check0_q;
+  logic        flag_a_check0_q;
+  logic        flag_b_check0_q;
+  logic        wide_a_check0_q;
+  logic        wide_b_check0_q;
+  logic        expect0_q;
   logic        bank_check1_q;
   logic        flag_a_check1_q;
   logic        flag_b_check1_q;
@@ -311,9 +317,15 @@ module clu_mbist (
   assign parent_b_addr = command_address_q;
   assign parent_b_din = {32{command_data_q}};
 
-  // read checks follow the macro access and then the read register
+  // read checks follow the command copies beside the macros, the macro access and then the read register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bank_check0_q <= 1'b0;
+      flag_a_check0_q <= 1'b0;
+      flag_b_check0_q <= 1'b0;
+      wide_a_check0_q <= 1'b0;
+      wide_b_check0_q <= 1'b0;
+      expect0_q <= 1'b0;
       bank_check1_q <= 1'b0;
       flag_a_check1_q <= 1'b0;
       flag_b_check1_q <= 1'b0;
@@ -327,12 +339,18 @@ module clu_mbist (
       wide_b_check2_q <= 1'b0;
       expect2_q <= 1'b0;
     end else begin
-      bank_check1_q <= bank_read_q;
-      flag_a_check1_q <= flag_a_read_q;
-      flag_b_check1_q <= flag_b_read_q;
-      wide_a_check1_q <= wide_a_read_q;
-      wide_b_check1_q <= wide_b_read_q;
-      expect1_q <= command_expect_q;
+      bank_check0_q <= bank_read_q;
+      flag_a_check0_q <= flag_a_read_q;
+      flag_b_check0_q <= flag_b_read_q;
+      wide_a_check0_q <= wide_a_read_q;
+      wide_b_check0_q <= wide_b_read_q;
+      expect0_q <= command_expect_q;
+      bank_check1_q <= bank_check0_q;
+      flag_a_check1_q <= flag_a_check0_q;
+      flag_b_check1_q <= flag_b_check0_q;
+      wide_a_check1_q <= wide_a_check0_q;
+      wide_b_check1_q <= wide_b_check0_q;
+      expect1_q <= expect0_q;
       bank_check2_q <= bank_check1_q;
       flag_a_check2_q <= flag_a_check1_q;
       flag_b_check2_q <= flag_b_check1_q;
@@ -380,6 +398,7 @@ module clu_mbist (
 
   // done rises once the last read has been compared, and falls with the start level
   assign reads_in_flight = bank_read_q || flag_a_read_q || flag_b_read_q || wide_a_read_q || wide_b_read_q
+                         || bank_check0_q || flag_a_check0_q || flag_b_check0_q || wide_a_check0_q || wide_b_check0_q
                          || bank_check1_q || flag_a_check1_q || flag_b_check1_q || wide_a_check1_q || wide_b_check1_q
                          || bank_check2_q || flag_a_check2_q || flag_b_check2_q || wide_a_check2_q || wide_b_check2_q;
 
@@ -394,7 +413,7 @@ module clu_mbist (
   end
 
   assign bist_sel = bist_sel_q;
-  // the ports register their hold, so it leads the macro select by the start cycle
+  // the ports register their hold, so it leads the macro select, which the command copies delay a cycle more
   assign port_hold = port_hold_q || start;
   assign done = done_q;
   assign fail = fail_q;

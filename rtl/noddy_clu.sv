@@ -165,6 +165,232 @@ module noddy_clu #(
     .parent_b_dout (parent_b_dout)
   );
 
+  // command copies, one a bank pair and one beside each other macro, a cycle behind the controller
+  logic [4:0]       pair_select;
+  logic [4:0]       pair_enable;
+  logic [4:0]       pair_write;
+  logic [4:0]       pair_read;
+  logic [4:0][5:0]  pair_address;
+  logic [4:0]       pair_data;
+  logic [2:0]       flag_select;
+  logic [2:0][1:0]  flag_enable;
+  logic [2:0][1:0]  flag_write;
+  logic [2:0][1:0]  flag_read;
+  logic [2:0][7:0]  flag_address;
+  logic [2:0]       flag_data;
+  logic             mask_select;
+  logic [1:0]       mask_enable;
+  logic [1:0]       mask_write;
+  logic [1:0]       mask_read;
+  logic [8:0]       mask_address;
+  logic             mask_data;
+  logic             parent_select;
+  logic [1:0]       parent_enable;
+  logic [1:0]       parent_write;
+  logic [1:0]       parent_read;
+  logic [8:0]       parent_address;
+  logic             parent_data;
+
+  clu_mbist_copy #(
+    .PORTS         (1),
+    .ADDRESS_WIDTH (6)
+  ) u_bist_pair0 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .select    (bist_sel),
+    .enable    (bist_bank_men[0]),
+    .write     (bist_bank_wen[0]),
+    .read      (bist_bank_ren[0]),
+    .address   (bist_bank_addr),
+    .data      (bist_bank_din[0]),
+    .select_q  (pair_select[0]),
+    .enable_q  (pair_enable[0]),
+    .write_q   (pair_write[0]),
+    .read_q    (pair_read[0]),
+    .address_q (pair_address[0]),
+    .data_q    (pair_data[0])
+  );
+
+  clu_mbist_copy #(
+    .PORTS         (1),
+    .ADDRESS_WIDTH (6)
+  ) u_bist_pair1 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .select    (bist_sel),
+    .enable    (bist_bank_men[2]),
+    .write     (bist_bank_wen[2]),
+    .read      (bist_bank_ren[2]),
+    .address   (bist_bank_addr),
+    .data      (bist_bank_din[0]),
+    .select_q  (pair_select[1]),
+    .enable_q  (pair_enable[1]),
+    .write_q   (pair_write[1]),
+    .read_q    (pair_read[1]),
+    .address_q (pair_address[1]),
+    .data_q    (pair_data[1])
+  );
+
+  clu_mbist_copy #(
+    .PORTS         (1),
+    .ADDRESS_WIDTH (6)
+  ) u_bist_pair2 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .select    (bist_sel),
+    .enable    (bist_bank_men[4]),
+    .write     (bist_bank_wen[4]),
+    .read      (bist_bank_ren[4]),
+    .address   (bist_bank_addr),
+    .data      (bist_bank_din[0]),
+    .select_q  (pair_select[2]),
+    .enable_q  (pair_enable[2]),
+    .write_q   (pair_write[2]),
+    .read_q    (pair_read[2]),
+    .address_q (pair_address[2]),
+    .data_q    (pair_data[2])
+  );
+
+  clu_mbist_copy #(
+    .PORTS         (1),
+    .ADDRESS_WIDTH (6)
+  ) u_bist_pair3 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .select    (bist_sel),
+    .enable    (bist_bank_men[6]),
+    .write     (bist_bank_wen[6]),
+    .read      (bist_bank_ren[6]),
+    .address   (bist_bank_addr),
+    .data      (bist_bank_din[0]),
+    .select_q  (pair_select[3]),
+    .enable_q  (pair_enable[3]),
+    .write_q   (pair_write[3]),
+    .read_q    (pair_read[3]),
+    .address_q (pair_address[3]),
+    .data_q    (pair_data[3])
+  );
+
+  clu_mbist_copy #(
+    .PORTS         (1),
+    .ADDRESS_WIDTH (6)
+  ) u_bist_pair4 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .select    (bist_sel),
+    .enable    (bist_bank_men[8]),
+    .write     (bist_bank_wen[8]),
+    .read      (bist_bank_ren[8]),
+    .address   (bist_bank_addr),
+    .data      (bist_bank_din[0]),
+    .select_q  (pair_select[4]),
+    .enable_q  (pair_enable[4]),
+    .write_q   (pair_write[4]),
+    .read_q    (pair_read[4]),
+    .address_q (pair_address[4]),
+    .data_q    (pair_data[4])
+  );
+
+  clu_mbist_copy #(
+    .PORTS         (2),
+    .ADDRESS_WIDTH (8)
+  ) u_bist_flag0 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .select    (bist_sel),
+    .enable    ({bist_flag_b_men[0], bist_flag_a_men[0]}),
+    .write     ({bist_flag_b_wen[0], bist_flag_a_wen[0]}),
+    .read      ({bist_flag_b_ren[0], bist_flag_a_ren[0]}),
+    .address   (bist_flag_a_addr),
+    .data      (bist_flag_a_din[0]),
+    .select_q  (flag_select[0]),
+    .enable_q  (flag_enable[0]),
+    .write_q   (flag_write[0]),
+    .read_q    (flag_read[0]),
+    .address_q (flag_address[0]),
+    .data_q    (flag_data[0])
+  );
+
+  clu_mbist_copy #(
+    .PORTS         (2),
+    .ADDRESS_WIDTH (8)
+  ) u_bist_flag1 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .select    (bist_sel),
+    .enable    ({bist_flag_b_men[1], bist_flag_a_men[1]}),
+    .write     ({bist_flag_b_wen[1], bist_flag_a_wen[1]}),
+    .read      ({bist_flag_b_ren[1], bist_flag_a_ren[1]}),
+    .address   (bist_flag_a_addr),
+    .data      (bist_flag_a_din[0]),
+    .select_q  (flag_select[1]),
+    .enable_q  (flag_enable[1]),
+    .write_q   (flag_write[1]),
+    .read_q    (flag_read[1]),
+    .address_q (flag_address[1]),
+    .data_q    (flag_data[1])
+  );
+
+  clu_mbist_copy #(
+    .PORTS         (2),
+    .ADDRESS_WIDTH (8)
+  ) u_bist_flag2 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .select    (bist_sel),
+    .enable    ({bist_flag_b_men[2], bist_flag_a_men[2]}),
+    .write     ({bist_flag_b_wen[2], bist_flag_a_wen[2]}),
+    .read      ({bist_flag_b_ren[2], bist_flag_a_ren[2]}),
+    .address   (bist_flag_a_addr),
+    .data      (bist_flag_a_din[0]),
+    .select_q  (flag_select[2]),
+    .enable_q  (flag_enable[2]),
+    .write_q   (flag_write[2]),
+    .read_q    (flag_read[2]),
+    .address_q (flag_address[2]),
+    .data_q    (flag_data[2])
+  );
+
+  clu_mbist_copy #(
+    .PORTS         (2),
+    .ADDRESS_WIDTH (9)
+  ) u_bist_mask (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .select    (bist_sel),
+    .enable    ({bist_mask_b_men, bist_mask_a_men}),
+    .write     ({bist_mask_b_wen, bist_mask_a_wen}),
+    .read      ({bist_mask_b_ren, bist_mask_a_ren}),
+    .address   (bist_mask_a_addr),
+    .data      (bist_mask_a_din[0]),
+    .select_q  (mask_select),
+    .enable_q  (mask_enable),
+    .write_q   (mask_write),
+    .read_q    (mask_read),
+    .address_q (mask_address),
+    .data_q    (mask_data)
+  );
+
+  clu_mbist_copy #(
+    .PORTS         (2),
+    .ADDRESS_WIDTH (9)
+  ) u_bist_parent (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .select    (bist_sel),
+    .enable    ({bist_parent_b_men, bist_parent_a_men}),
+    .write     ({bist_parent_b_wen, bist_parent_a_wen}),
+    .read      ({bist_parent_b_ren, bist_parent_a_ren}),
+    .address   (bist_parent_a_addr),
+    .data      (bist_parent_a_din[0]),
+    .select_q  (parent_select),
+    .enable_q  (parent_enable),
+    .write_q   (parent_write),
+    .read_q    (parent_read),
+    .address_q (parent_address),
+    .data_q    (parent_data)
+  );
+
   // line buffer banks
   logic [9:0]       bank_men;
   logic [9:0]       bank_wen;
@@ -174,162 +400,162 @@ module noddy_clu #(
 
   clu_sram_sp64x64 u_bank0 (
     .clk       (core_clk),
-    .bist_sel  (bist_sel),
+    .bist_sel  (pair_select[0]),
     .men       (bank_men[0]),
     .wen       (bank_wen[0]),
     .ren       (bank_ren[0]),
     .addr      (bank_addr[0]),
     .din       (bank_din[0]),
     .dout      (bank_dout[0]),
-    .bist_men  (bist_bank_men[0]),
-    .bist_wen  (bist_bank_wen[0]),
-    .bist_ren  (bist_bank_ren[0]),
-    .bist_addr (bist_bank_addr),
-    .bist_din  (bist_bank_din)
+    .bist_men  (pair_enable[0]),
+    .bist_wen  (pair_write[0]),
+    .bist_ren  (pair_read[0]),
+    .bist_addr (pair_address[0]),
+    .bist_din  ({64{pair_data[0]}})
   );
 
   clu_sram_sp64x64 u_bank1 (
     .clk       (core_clk),
-    .bist_sel  (bist_sel),
+    .bist_sel  (pair_select[0]),
     .men       (bank_men[1]),
     .wen       (bank_wen[1]),
     .ren       (bank_ren[1]),
     .addr      (bank_addr[1]),
     .din       (bank_din[1]),
     .dout      (bank_dout[1]),
-    .bist_men  (bist_bank_men[1]),
-    .bist_wen  (bist_bank_wen[1]),
-    .bist_ren  (bist_bank_ren[1]),
-    .bist_addr (bist_bank_addr),
-    .bist_din  (bist_bank_din)
+    .bist_men  (pair_enable[0]),
+    .bist_wen  (pair_write[0]),
+    .bist_ren  (pair_read[0]),
+    .bist_addr (pair_address[0]),
+    .bist_din  ({64{pair_data[0]}})
   );
 
   clu_sram_sp64x64 u_bank2 (
     .clk       (core_clk),
-    .bist_sel  (bist_sel),
+    .bist_sel  (pair_select[1]),
     .men       (bank_men[2]),
     .wen       (bank_wen[2]),
     .ren       (bank_ren[2]),
     .addr      (bank_addr[2]),
     .din       (bank_din[2]),
     .dout      (bank_dout[2]),
-    .bist_men  (bist_bank_men[2]),
-    .bist_wen  (bist_bank_wen[2]),
-    .bist_ren  (bist_bank_ren[2]),
-    .bist_addr (bist_bank_addr),
-    .bist_din  (bist_bank_din)
+    .bist_men  (pair_enable[1]),
+    .bist_wen  (pair_write[1]),
+    .bist_ren  (pair_read[1]),
+    .bist_addr (pair_address[1]),
+    .bist_din  ({64{pair_data[1]}})
   );
 
   clu_sram_sp64x64 u_bank3 (
     .clk       (core_clk),
-    .bist_sel  (bist_sel),
+    .bist_sel  (pair_select[1]),
     .men       (bank_men[3]),
     .wen       (bank_wen[3]),
     .ren       (bank_ren[3]),
     .addr      (bank_addr[3]),
     .din       (bank_din[3]),
     .dout      (bank_dout[3]),
-    .bist_men  (bist_bank_men[3]),
-    .bist_wen  (bist_bank_wen[3]),
-    .bist_ren  (bist_bank_ren[3]),
-    .bist_addr (bist_bank_addr),
-    .bist_din  (bist_bank_din)
+    .bist_men  (pair_enable[1]),
+    .bist_wen  (pair_write[1]),
+    .bist_ren  (pair_read[1]),
+    .bist_addr (pair_address[1]),
+    .bist_din  ({64{pair_data[1]}})
   );
 
   clu_sram_sp64x64 u_bank4 (
     .clk       (core_clk),
-    .bist_sel  (bist_sel),
+    .bist_sel  (pair_select[2]),
     .men       (bank_men[4]),
     .wen       (bank_wen[4]),
     .ren       (bank_ren[4]),
     .addr      (bank_addr[4]),
     .din       (bank_din[4]),
     .dout      (bank_dout[4]),
-    .bist_men  (bist_bank_men[4]),
-    .bist_wen  (bist_bank_wen[4]),
-    .bist_ren  (bist_bank_ren[4]),
-    .bist_addr (bist_bank_addr),
-    .bist_din  (bist_bank_din)
+    .bist_men  (pair_enable[2]),
+    .bist_wen  (pair_write[2]),
+    .bist_ren  (pair_read[2]),
+    .bist_addr (pair_address[2]),
+    .bist_din  ({64{pair_data[2]}})
   );
 
   clu_sram_sp64x64 u_bank5 (
     .clk       (core_clk),
-    .bist_sel  (bist_sel),
+    .bist_sel  (pair_select[2]),
     .men       (bank_men[5]),
     .wen       (bank_wen[5]),
     .ren       (bank_ren[5]),
     .addr      (bank_addr[5]),
     .din       (bank_din[5]),
     .dout      (bank_dout[5]),
-    .bist_men  (bist_bank_men[5]),
-    .bist_wen  (bist_bank_wen[5]),
-    .bist_ren  (bist_bank_ren[5]),
-    .bist_addr (bist_bank_addr),
-    .bist_din  (bist_bank_din)
+    .bist_men  (pair_enable[2]),
+    .bist_wen  (pair_write[2]),
+    .bist_ren  (pair_read[2]),
+    .bist_addr (pair_address[2]),
+    .bist_din  ({64{pair_data[2]}})
   );
 
   clu_sram_sp64x64 u_bank6 (
     .clk       (core_clk),
-    .bist_sel  (bist_sel),
+    .bist_sel  (pair_select[3]),
     .men       (bank_men[6]),
     .wen       (bank_wen[6]),
     .ren       (bank_ren[6]),
     .addr      (bank_addr[6]),
     .din       (bank_din[6]),
     .dout      (bank_dout[6]),
-    .bist_men  (bist_bank_men[6]),
-    .bist_wen  (bist_bank_wen[6]),
-    .bist_ren  (bist_bank_ren[6]),
-    .bist_addr (bist_bank_addr),
-    .bist_din  (bist_bank_din)
+    .bist_men  (pair_enable[3]),
+    .bist_wen  (pair_write[3]),
+    .bist_ren  (pair_read[3]),
+    .bist_addr (pair_address[3]),
+    .bist_din  ({64{pair_data[3]}})
   );
 
   clu_sram_sp64x64 u_bank7 (
     .clk       (core_clk),
-    .bist_sel  (bist_sel),
+    .bist_sel  (pair_select[3]),
     .men       (bank_men[7]),
     .wen       (bank_wen[7]),
     .ren       (bank_ren[7]),
     .addr      (bank_addr[7]),
     .din       (bank_din[7]),
     .dout      (bank_dout[7]),
-    .bist_men  (bist_bank_men[7]),
-    .bist_wen  (bist_bank_wen[7]),
-    .bist_ren  (bist_bank_ren[7]),
-    .bist_addr (bist_bank_addr),
-    .bist_din  (bist_bank_din)
+    .bist_men  (pair_enable[3]),
+    .bist_wen  (pair_write[3]),
+    .bist_ren  (pair_read[3]),
+    .bist_addr (pair_address[3]),
+    .bist_din  ({64{pair_data[3]}})
   );
 
   clu_sram_sp64x64 u_bank8 (
     .clk       (core_clk),
-    .bist_sel  (bist_sel),
+    .bist_sel  (pair_select[4]),
     .men       (bank_men[8]),
     .wen       (bank_wen[8]),
     .ren       (bank_ren[8]),
     .addr      (bank_addr[8]),
     .din       (bank_din[8]),
     .dout      (bank_dout[8]),
-    .bist_men  (bist_bank_men[8]),
-    .bist_wen  (bist_bank_wen[8]),
-    .bist_ren  (bist_bank_ren[8]),
-    .bist_addr (bist_bank_addr),
-    .bist_din  (bist_bank_din)
+    .bist_men  (pair_enable[4]),
+    .bist_wen  (pair_write[4]),
+    .bist_ren  (pair_read[4]),
+    .bist_addr (pair_address[4]),
+    .bist_din  ({64{pair_data[4]}})
   );
 
   clu_sram_sp64x64 u_bank9 (
     .clk       (core_clk),
-    .bist_sel  (bist_sel),
+    .bist_sel  (pair_select[4]),
     .men       (bank_men[9]),
     .wen       (bank_wen[9]),
     .ren       (bank_ren[9]),
     .addr      (bank_addr[9]),
     .din       (bank_din[9]),
     .dout      (bank_dout[9]),
-    .bist_men  (bist_bank_men[9]),
-    .bist_wen  (bist_bank_wen[9]),
-    .bist_ren  (bist_bank_ren[9]),
-    .bist_addr (bist_bank_addr),
-    .bist_din  (bist_bank_din)
+    .bist_men  (pair_enable[4]),
+    .bist_wen  (pair_write[4]),
+    .bist_ren  (pair_read[4]),
+    .bist_addr (pair_address[4]),
+    .bist_din  ({64{pair_data[4]}})
   );
 
   // flag memories
@@ -348,7 +574,7 @@ module noddy_clu #(
 
   clu_sram_dp256x16 u_flag0 (
     .clk         (core_clk),
-    .bist_sel    (bist_sel),
+    .bist_sel    (flag_select[0]),
     .a_men       (flag_a_men[0]),
     .a_wen       (flag_a_wen[0]),
     .a_ren       (flag_a_ren[0]),
@@ -363,21 +589,21 @@ module noddy_clu #(
     .b_din       (flag_b_din[0]),
     .b_bm        (flag_b_bm[0]),
     .b_dout      (flag_b_dout[0]),
-    .bist_a_men  (bist_flag_a_men[0]),
-    .bist_a_wen  (bist_flag_a_wen[0]),
-    .bist_a_ren  (bist_flag_a_ren[0]),
-    .bist_a_addr (bist_flag_a_addr),
-    .bist_a_din  (bist_flag_a_din),
-    .bist_b_men  (bist_flag_b_men[0]),
-    .bist_b_wen  (bist_flag_b_wen[0]),
-    .bist_b_ren  (bist_flag_b_ren[0]),
-    .bist_b_addr (bist_flag_b_addr),
-    .bist_b_din  (bist_flag_b_din)
+    .bist_a_men  (flag_enable[0][0]),
+    .bist_a_wen  (flag_write[0][0]),
+    .bist_a_ren  (flag_read[0][0]),
+    .bist_a_addr (flag_address[0]),
+    .bist_a_din  ({16{flag_data[0]}}),
+    .bist_b_men  (flag_enable[0][1]),
+    .bist_b_wen  (flag_write[0][1]),
+    .bist_b_ren  (flag_read[0][1]),
+    .bist_b_addr (flag_address[0]),
+    .bist_b_din  ({16{flag_data[0]}})
   );
 
   clu_sram_dp256x16 u_flag1 (
     .clk         (core_clk),
-    .bist_sel    (bist_sel),
+    .bist_sel    (flag_select[1]),
     .a_men       (flag_a_men[1]),
     .a_wen       (flag_a_wen[1]),
     .a_ren       (flag_a_ren[1]),
@@ -392,21 +618,21 @@ module noddy_clu #(
     .b_din       (flag_b_din[1]),
     .b_bm        (flag_b_bm[1]),
     .b_dout      (flag_b_dout[1]),
-    .bist_a_men  (bist_flag_a_men[1]),
-    .bist_a_wen  (bist_flag_a_wen[1]),
-    .bist_a_ren  (bist_flag_a_ren[1]),
-    .bist_a_addr (bist_flag_a_addr),
-    .bist_a_din  (bist_flag_a_din),
-    .bist_b_men  (bist_flag_b_men[1]),
-    .bist_b_wen  (bist_flag_b_wen[1]),
-    .bist_b_ren  (bist_flag_b_ren[1]),
-    .bist_b_addr (bist_flag_b_addr),
-    .bist_b_din  (bist_flag_b_din)
+    .bist_a_men  (flag_enable[1][0]),
+    .bist_a_wen  (flag_write[1][0]),
+    .bist_a_ren  (flag_read[1][0]),
+    .bist_a_addr (flag_address[1]),
+    .bist_a_din  ({16{flag_data[1]}}),
+    .bist_b_men  (flag_enable[1][1]),
+    .bist_b_wen  (flag_write[1][1]),
+    .bist_b_ren  (flag_read[1][1]),
+    .bist_b_addr (flag_address[1]),
+    .bist_b_din  ({16{flag_data[1]}})
   );
 
   clu_sram_dp256x16 u_flag2 (
     .clk         (core_clk),
-    .bist_sel    (bist_sel),
+    .bist_sel    (flag_select[2]),
     .a_men       (flag_a_men[2]),
     .a_wen       (flag_a_wen[2]),
     .a_ren       (flag_a_ren[2]),
@@ -421,16 +647,16 @@ module noddy_clu #(
     .b_din       (flag_b_din[2]),
     .b_bm        (flag_b_bm[2]),
     .b_dout      (flag_b_dout[2]),
-    .bist_a_men  (bist_flag_a_men[2]),
-    .bist_a_wen  (bist_flag_a_wen[2]),
-    .bist_a_ren  (bist_flag_a_ren[2]),
-    .bist_a_addr (bist_flag_a_addr),
-    .bist_a_din  (bist_flag_a_din),
-    .bist_b_men  (bist_flag_b_men[2]),
-    .bist_b_wen  (bist_flag_b_wen[2]),
-    .bist_b_ren  (bist_flag_b_ren[2]),
-    .bist_b_addr (bist_flag_b_addr),
-    .bist_b_din  (bist_flag_b_din)
+    .bist_a_men  (flag_enable[2][0]),
+    .bist_a_wen  (flag_write[2][0]),
+    .bist_a_ren  (flag_read[2][0]),
+    .bist_a_addr (flag_address[2]),
+    .bist_a_din  ({16{flag_data[2]}}),
+    .bist_b_men  (flag_enable[2][1]),
+    .bist_b_wen  (flag_write[2][1]),
+    .bist_b_ren  (flag_read[2][1]),
+    .bist_b_addr (flag_address[2]),
+    .bist_b_din  ({16{flag_data[2]}})
   );
 
   // neighbor masks and parent table
@@ -461,7 +687,7 @@ module noddy_clu #(
 
   clu_sram_dp512x32 u_mask (
     .clk         (core_clk),
-    .bist_sel    (bist_sel),
+    .bist_sel    (mask_select),
     .a_men       (mask_a_men),
     .a_wen       (mask_a_wen),
     .a_ren       (mask_a_ren),
@@ -476,21 +702,21 @@ module noddy_clu #(
     .b_din       (mask_b_din),
     .b_bm        (mask_b_bm),
     .b_dout      (mask_b_dout),
-    .bist_a_men  (bist_mask_a_men),
-    .bist_a_wen  (bist_mask_a_wen),
-    .bist_a_ren  (bist_mask_a_ren),
-    .bist_a_addr (bist_mask_a_addr),
-    .bist_a_din  (bist_mask_a_din),
-    .bist_b_men  (bist_mask_b_men),
-    .bist_b_wen  (bist_mask_b_wen),
-    .bist_b_ren  (bist_mask_b_ren),
-    .bist_b_addr (bist_mask_b_addr),
-    .bist_b_din  (bist_mask_b_din)
+    .bist_a_men  (mask_enable[0]),
+    .bist_a_wen  (mask_write[0]),
+    .bist_a_ren  (mask_read[0]),
+    .bist_a_addr (mask_address),
+    .bist_a_din  ({32{mask_data}}),
+    .bist_b_men  (mask_enable[1]),
+    .bist_b_wen  (mask_write[1]),
+    .bist_b_ren  (mask_read[1]),
+    .bist_b_addr (mask_address),
+    .bist_b_din  ({32{mask_data}})
   );
 
   clu_sram_dp512x32 u_parent (
     .clk         (core_clk),
-    .bist_sel    (bist_sel),
+    .bist_sel    (parent_select),
     .a_men       (parent_a_men),
     .a_wen       (parent_a_wen),
     .a_ren       (parent_a_ren),
@@ -505,16 +731,16 @@ module noddy_clu #(
     .b_din       (parent_b_din),
     .b_bm        (parent_b_bm),
     .b_dout      (parent_b_dout),
-    .bist_a_men  (bist_parent_a_men),
-    .bist_a_wen  (bist_parent_a_wen),
-    .bist_a_ren  (bist_parent_a_ren),
-    .bist_a_addr (bist_parent_a_addr),
-    .bist_a_din  (bist_parent_a_din),
-    .bist_b_men  (bist_parent_b_men),
-    .bist_b_wen  (bist_parent_b_wen),
-    .bist_b_ren  (bist_parent_b_ren),
-    .bist_b_addr (bist_parent_b_addr),
-    .bist_b_din  (bist_parent_b_din)
+    .bist_a_men  (parent_enable[0]),
+    .bist_a_wen  (parent_write[0]),
+    .bist_a_ren  (parent_read[0]),
+    .bist_a_addr (parent_address),
+    .bist_a_din  ({32{parent_data}}),
+    .bist_b_men  (parent_enable[1]),
+    .bist_b_wen  (parent_write[1]),
+    .bist_b_ren  (parent_read[1]),
+    .bist_b_addr (parent_address),
+    .bist_b_din  ({32{parent_data}})
   );
 
   // parser

@@ -20,6 +20,13 @@ The sensor gives 64 rings by 4,096 columns at 20 Hz, which is 5.24 M points/s or
 must sustain one point per 11 cycles. Counting takes ceil(26/LANES) cycles a point, 5 with the planned 6 lanes and 7
 with 4. The linker must average at most 8 cycles a point on a dense scene, which leaves 3 cycles of margin.
 
+The requirements estimate the block at 32,000 standard cells. With 4 lanes, the fewest that meet the throughput, the
+synthesized netlist holds 38,854 logic cells at the first freeze (commit 5a47689) and 40,066 at the closure freeze
+(commit fc28640), counted without the mapper's buffers and the tie cells. That is 21% and 25% over the estimate. The
+radius arithmetic of the parser and the lanes came out larger than planned, and the closure freeze adds the BIST
+command copies and their multiplexers' mapping. The sign-off's cell count is a ceiling that allows for synthesis
+settings, and this estimate replaces the requirements' figure as the planned size.
+
 Labels are 9 bits. Label 0 means no label, labels 1 to 510 name clusters, and label 511 is the overflow label. A frame
 has up to 4,096 columns of 64 slots.
 
@@ -154,6 +161,8 @@ Unit                            Job
                                 attachment, sweep, free list
 ``clu_formatter``               labeled point words, record queue, read-back, port registers
 ``clu_mbist``, ``clu_tap``      March C- on all 15 macros at speed, test access port on ``tck``
+``clu_mbist_copy``              the BIST select and command, one copy a bank pair and one beside each
+                                other macro
 wrappers                        ``clu_sram_sp64x64``, ``clu_sram_dp256x16``, ``clu_sram_dp512x32``,
                                 ``clu_clock_gate``, ``clu_clock_mux``, ``clu_sync``, ``clu_reset_sync``
 ==============================  =============================================================================
@@ -208,7 +217,8 @@ linker until the record has been accepted, so either side alone keeps the order.
 x, y and z of the slot from the oldest column of the line buffer and frees that column after ring 63, with no read in
 the cycle of the free pulse. A read is taken in a cycle where the request and its ready are both high, and the line
 buffer returns x, y and z exactly two cycles later, from a register beside each bank pair, because a bank read and
-the ten-way select do not fit one cycle. The formatter returns a pulse each time the last word of a close or release record has been
+the ten-way select do not fit one cycle. A pair's register loads zero when the read is for another pair, so the word
+is the OR of the five registers, formed east of the bank array. The formatter returns a pulse each time the last word of a close or release record has been
 accepted, and the linker then appends the label at the tail of the free list.
 
 Parser to formatter: read-back records, one word each. Linker to parser: a pulse that sets the label overflow flag.
@@ -227,6 +237,9 @@ u_parent        RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77  parent table
 
 Macro area is 978,753 um2. Each macro has a one-cycle access, and its ``*_BIST_*`` pins are tied inactive and its
 ``*_DLY`` pins high, as its datasheet requires. The BIST multiplexer sits in the wrapper, on the functional pins.
+Its select and the BIST command come from a copy register beside the macro (``clu_mbist_copy``), one for each bank pair
+and one for each other macro, a cycle behind the controller. Each net from the controller then feeds ten registers,
+and the wide nets, such as the background bit on every data pin, stay beside their macro.
 
 A bank word is the parser's slot word. A flag word holds the slot label in bits 8:0 and the core flag in bit 9. Column
 c of the frame uses flag memory (c mod 12) / 4 at address 64 * (c mod 4) + ring. A mask word holds the link mask in
@@ -274,9 +287,14 @@ mapper's buffers are removed and repaired back later. The current synthesis (LAN
 cells and 978,753 um2 of macros, so the core is (829,435 + 978,753) / 0.52 = 3.48 mm2, rounded up to whole sites and
 rows as 2,284.32 x 1,523.34 um, and the die adds 10.08 um and 11.34 um a side, 2,304.48 x 1,546.02 um.
 
-The RTL is frozen at commit 5a47689, and the outline with it: the die is 2,304.48 x 1,546.02 um (3.563 mm2) and the
+The RTL was frozen at commit 5a47689, and the outline with it: the die is 2,304.48 x 1,546.02 um (3.563 mm2) and the
 core 2,284.32 x 1,523.34 um (3.480 mm2), from the 52% starting utilization of that commit's synthesis above. After the
-freeze an RTL change needs a reason from a report, a review or a failing test.
+freeze an RTL change needs a reason from a report, a review or a failing test. Closure moved the freeze to commit
+fc28640 for two structural misses of the first layout to go through sign-off (run signoff-3): the point word's select
+chained from bank channel to bank channel (functional setup -2.706 ns), and the BIST select and command shared by all
+15 macros (BIST setup -50.8 ns on nets of up to 205 pins). The changes, the point word zeroed in its pair's channel and
+the BIST command copies, were reviewed before they were written (design review, findings 24 to 33). The outline stays
+as frozen, and the flow takes it as a fixed size of 4,759 sites by 403 rows.
 
 The macros are placed from the data flow. Points enter on the west edge, cross the bank array to the window and
 lanes, reach the linker and flag memories in the east, and leave on the south edge.
@@ -300,7 +318,8 @@ South band          M0 at the southwest corner and P0 at the southeast, MX with 
 Macros keep R0 or MX, because their pins sit on one long edge in Metal2, and every pin edge faces logic across a
 channel of at least 40 um. The banks close Metal1 to Metal4, so a net between two bank channels must run round an end
 of the array. Each bank channel is therefore fenced during global placement to the cells of its own pair: those on
-the banks' nets, the registers that capture a bank's output, and logic wholly between the two. The fences are lifted
+the banks' nets, the registers that capture a bank's output, the pair's BIST command copy, and logic wholly between
+the two. A cell with inputs from two pairs, such as the OR of the point words, is never a member. The fences are lifted
 before repair, so that repair and hold cells can still be placed beside the bank pins. Inputs are on the west edge, outputs on the south edge between M0 and P0, and test pins on
 the north edge, with ``clk`` and ``rst_n`` at the northeast corner. Signals use Metal1 to Metal5. The grid has
 standard-cell rails on Metal1, horizontal Metal5 straps, vertical TopMetal1 straps and Metal5 stripes across each
@@ -321,8 +340,8 @@ Clock             Pin        Period       Reaches
 ================  ====================================================  ========================================
 Mode              Case analysis                                         Timed at
 ================  ====================================================  ========================================
-``func``          ``scan_mode`` 0, ``scan_en`` 0, BIST select 0         ``clk`` 8.696 ns, ``tck`` 40 ns
-``bist``          ``scan_mode`` 0, ``scan_en`` 0, BIST select 1         ``clk`` 8.696 ns, ``tck`` 40 ns
+``func``          ``scan_mode`` 0, ``scan_en`` 0, BIST selects 0        ``clk`` 8.696 ns, ``tck`` 40 ns
+``bist``          ``scan_mode`` 0, ``scan_en`` 0, BIST selects 1        ``clk`` 8.696 ns, ``tck`` 40 ns
 ``shift``         ``scan_mode`` 1, ``scan_en`` 1                        every register on ``tck`` at 40 ns
 ================  ====================================================  ========================================
 
@@ -339,8 +358,9 @@ data. No multicycle path is used.
 Test
 ----
 
-The memory BIST runs March C- at speed on all 15 macros through the wrappers, so it uses paths that functional timing
-already signs. Full scan uses 8 chains shifted at 25 MHz from ``tck``. Flops are swapped for ``sg13g2_sdfrbp`` cells
+The memory BIST runs March C- at speed on all 15 macros through the command copies and the wrappers' multiplexers,
+whose paths the ``bist`` mode times. The copies delay the macro select and every command by one cycle, so the select
+still leads the first BIST access by a cycle and the stream ports close at least two cycles ahead of it. Full scan uses 8 chains shifted at 25 MHz from ``tck``. Flops are swapped for ``sg13g2_sdfrbp`` cells
 after synthesis and stitched by placement. The test access port registers and the reset synchronizer are not on a
 chain, and no chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 ``clu_clock_gate``, with their test enable on ``scan_en``.

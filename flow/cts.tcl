@@ -18,7 +18,7 @@ repair_hold_all_modes $::env(HOLD_SLACK_MARGIN)
 set shift_hold_pin u_mbist.u_start_sync.sync_stage1_q/D
 for {set stage 0} {$stage < 4} {incr stage} {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $shift_hold_pin] -buffer_name shift_hold_$stage \
-    -net_name shift_hold_$stage
+    -net_name shift_hold_${stage}_net
 }
 puts "FLOW shift hold: four delay cells ahead of $shift_hold_pin"
 

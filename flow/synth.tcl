@@ -39,13 +39,15 @@ yosys proc
 yosys memory_collect
 yosys memory_map
 
+# Registers stay as the RTL has them. Merging equal ones (106 flops, such as fetch_bank_q[1] into next_bank_q[2]) left
+# the sign-off's rtl check with 41 RTL registers it could not pair and 2,152 unproved, on the synthesized netlist as
+# on the final one; kept, the check proves that netlist. The BIST command copies, which share every input, depend on
+# it too, or opt would merge them back into the one register that drove 205 macro pins (run signoff-3).
+yosys setattr -set keep 1 t:$*dff*
+
 # generic synthesis, each module alone
 yosys setattr -unset init
 yosys synth -top $::env(DESIGN) -noabc
-
-# the BIST command copies share every input, so after the flatten opt would merge them back into one register, the
-# one that drove 205 macro pins (run signoff-3)
-yosys setattr -set keep 1 {clu_mbist_copy*/t:$_DFF*}
 
 # flops take the name of the register bit they hold; until the flatten no alias may be purged, or an
 # output port's name would win over the register's

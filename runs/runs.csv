@@ -51,3 +51,4 @@ grt-12,global route and repair,-0.147,-0.1,-0.136,0,not run,1013074,57.1,first r
 route-3,detailed route antenna and gds,,,,0,0,1013074,57.1,commit d142fc9: 26785 to 0 violations in five iterations (2553 s); three antenna rounds 300 to 18 to 3 to 2 nets (943 diodes; 3484 s); fill Metal2 22.0% Metal3 20.3% Metal4 36.2% of the die
 signoff-3,sign-off (whole run stopped),-50.843,,-0.125,0,0,1013074,57.1,layout of route-3: stopped at the session's end; antenna 2 nets; parasitics whole; func setup -2.706 (152 endpoints) and func hold -0.124 (4 endpoints at F2 A_DIN); BIST -50.8; clock slew 199.5 ps on 10 pins; routing pass; lvs matches (fails only on a stale pending row); rtl fails (2152 registers); drc goals record not finished
 own-scripts-4,own checks on the new flow's final layout,,,,,,,,clock slow 2.107-2.705 skew 0.598 and fast 0.908-1.264 skew 0.356; spares fail (10 cells beyond 150 um in the clock corner); decap floorplan scan shift and reset check pass
+rtl-1,rtl check along the flow,,,,,,,,databases of signoff-3's layout: rtl fails identically from the synthesized netlist on (2152 registers; 41 RTL registers without a partner from 106 merged flops); with every flop kept in synthesis every rtl item passes on the synthesized netlist

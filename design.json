@@ -19,6 +19,7 @@
     "rtl/clu_formatter_queue.sv",
     "rtl/clu_formatter.sv",
     "rtl/clu_mbist.sv",
+    "rtl/clu_mbist_copy.sv",
     "rtl/clu_tap.sv",
     "rtl/noddy_clu.sv"
   ],

@@ -36,9 +36,43 @@ proc read_stage {name} {
 # settings that live in the session, not in the database
 proc design_settings {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  sign_off_parasitics
   set_dont_use $::env(DONT_USE)
   set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal $layers -clock $layers
+}
+
+# The sign-off extracts with the kit's cut resistances, 20 ohm on Via1 to Via4 where the platform sets 2, and gives
+# the slow and fast corners 12% more and less capacitance than the typical extraction. The flow's estimates take the
+# same, since on signoff-3's layout the platform's figures read the worst functional path 1 ns better than the sign-off
+# did (-1.722 against -2.706 ns at the slow corner).
+proc sign_off_parasitics {} {
+  set channel [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+  set layer ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^LAYER (\S+)} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type] && $type ne "CUT"} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      set layer ""
+    }
+  }
+  close $channel
+  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {line name resistance capacitance} [regexp -all -inline -line \
+        {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_layer_rc -corner $corner -layer $name -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {line kind resistance capacitance} [regexp -all -inline -line \
+        {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
 }
 
 # the flow stops on a constraint that names nothing: OpenSTA only warns, and its warnings go to the log

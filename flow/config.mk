@@ -64,3 +64,8 @@ export DRT_THREADS := 14
 export ANTENNA_ROUNDS := 0
 # rounds of repair and rerouting in the antenna stage; one left 12 of 283 nets (run route-2)
 export ANTENNA_LATE_ROUNDS := 3
+
+# ECO on the routed database: rounds of repair and rerouting on extracted parasitics, and the misses, as check/mode
+# (setup/func, slew/bist), that it leaves alone; none
+export ECO_ROUNDS ?= 2
+export ECO_LISTED ?=

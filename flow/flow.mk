@@ -8,7 +8,7 @@ ROADS := $(COMMON) flow/setup.tcl $(wildcard flow/sdc/*.sdc) /opt/signoff/sdc.tc
 KIT_VARS := PLATFORM_DIR SRAM_DIR MACROS DONT_USE FLOW_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 .PHONY: synth floorplan scan grid place-global place ci-flow check-floorplan paths image clock cts clock-report route-global-first route-global congestion \
-  route-detail route-antenna finish gds final picture floorplan-picture signoff
+  route-detail route-antenna eco finish gds final picture floorplan-picture signoff
 
 synth:
 	@$(STAGE) synth $(RESULTS)/1_synth.v -files $(COMMON) flow/synth.tcl flow/sdc/func.sdc $(RTL_FILES) \
@@ -95,8 +95,14 @@ route-antenna: route-detail
 	@$(STAGE) route-antenna $(RESULTS)/5_3_antenna.odb -after route-detail -files $(ROADS) flow/route_antenna.tcl flow/decap.tcl \
 	  -vars DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- $(OPENROAD) flow/route_antenna.tcl
 
-finish: route-antenna
-	@$(STAGE) finish $(RESULTS)/6_final.odb -after route-antenna -files $(ROADS) flow/finish.tcl \
+# timing on extracted parasitics in every mode, with hold, setup and electrical repair and an incremental route
+# while anything is left; router violations or new antenna nets stop the flow here after 5_4_eco.odb is written
+eco: route-antenna
+	@$(STAGE) eco $(RESULTS)/5_4_eco.odb -after route-antenna -files $(ROADS) flow/eco.tcl flow/eco_session.tcl flow/decap.tcl \
+	  -vars ECO_ROUNDS ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS $(KIT_VARS) -- tclsh flow/eco.tcl
+
+finish: eco
+	@$(STAGE) finish $(RESULTS)/6_final.odb -after eco -files $(ROADS) flow/finish.tcl \
 	  -vars $(KIT_VARS) -- $(OPENROAD) flow/finish.tcl
 
 # the layout: cells and macros streamed from the final DEF, then density fill

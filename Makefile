@@ -15,4 +15,5 @@ signoff-quick:
 
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/scripts.mk

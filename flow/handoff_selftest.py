@@ -1,0 +1,94 @@
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(__file__))
+from handoff_check import checks, design, run, view_path  # noqa: E402
+
+folder = view_path("selftest")
+os.makedirs(folder, exist_ok=True)
+
+
+def source_of(check):
+    return view_path(checks[check][0])
+
+
+def truncate(check, share=0.5):
+    with open(source_of(check), "rb") as channel:
+        data = channel.read()
+    return data[:int(len(data) * share)]
+
+
+def text_of(check):
+    with open(source_of(check)) as channel:
+        return channel.read()
+
+
+def group_end(text, opening):
+    depth = 0
+    for index in range(opening, len(text)):
+        depth += text[index] == "{"
+        depth -= text[index] == "}"
+        if depth == 0:
+            return index + 1
+    sys.exit("selftest: unbalanced braces")
+
+
+def without_arcs(check, pin):
+    text = text_of(check)
+    start = text.index(f'pin("{pin}")')
+    end = group_end(text, text.index("{", start))
+    group = text[start:end]
+    while "timing()" in group:
+        arc = group.index("timing()")
+        group = group[:arc] + group[group_end(group, group.index("{", arc)):]
+    return text[:start] + group + text[end:]
+
+
+def without_lines(check, pattern):
+    lines = text_of(check).splitlines(keepends=True)
+    kept = [line for line in lines if not re.search(pattern, line)]
+    if len(kept) == len(lines):
+        sys.exit(f"selftest: nothing in {check} matches {pattern}")
+    return "".join(kept)
+
+
+def without_nets(check, count):
+    text = text_of(check)
+    sections = text.split("\n*D_NET ")
+    return "\n*D_NET ".join(sections[:1] + sections[1 + count:])
+
+
+# each check and the damage it must catch
+damages = [
+    ("lef", "the second half cut off", lambda: truncate("lef")),
+    ("netlist", "the second half cut off", lambda: truncate("netlist")),
+    ("netlist_pg", "the VDD connections removed", lambda: text_of("netlist_pg").replace(".VDD(VDD),", "")),
+    ("gds", "the second half cut off", lambda: truncate("gds")),
+    ("liberty_slow", "the arcs of m_axis_pt_tvalid removed", lambda: without_arcs("liberty_slow", "m_axis_pt_tvalid")),
+    ("liberty_typ", "the arcs of s_axis_tvalid removed", lambda: without_arcs("liberty_typ", "s_axis_tvalid")),
+    ("liberty_fast", "the arcs of tdo removed", lambda: without_arcs("liberty_fast", "tdo")),
+    ("spef_slow", "the last 40% cut off", lambda: truncate("spef_slow", 0.6)),
+    ("spef_typ", "the first 500 nets removed", lambda: without_nets("spef_typ", 500)),
+    ("spef_fast", "the last 40% cut off", lambda: truncate("spef_fast", 0.6)),
+    ("sdc_func", "the clock clk removed", lambda: without_lines("sdc_func", r"^create_clock -name clk ")),
+    ("sdc_bist", "the case analysis on scan_mode removed", lambda: without_lines("sdc_bist", r"^set_case_analysis .*scan_mode")),
+    ("sdc_shift", "the output delays of tdo removed", lambda: without_lines("sdc_shift", r"^set_output_delay .*\{tdo\}")),
+]
+
+chosen = sys.argv[1:]
+wrong = 0
+for check, damage, make in damages:
+    if chosen and check not in chosen:
+        continue
+    content = make()
+    path = os.path.join(folder, os.path.basename(source_of(check)))
+    with open(path, "wb" if isinstance(content, bytes) else "w") as channel:
+        channel.write(content)
+    passed, summary, seconds, reasons = run(check, path, os.path.join(folder, f"{check}.log"))
+    verdict = "caught" if not passed else "MISSED"
+    print(f"{check:12} {verdict:7} {seconds:5.0f} s  {damage}: {reasons[0] if reasons else summary}")
+    wrong += passed
+    os.remove(path)
+print(f"handoff selftest: {'every damaged view failed its check' if not wrong else f'{wrong} damaged views passed'}")
+sys.exit(1 if wrong else 0)

@@ -215,5 +215,5 @@ Instruction    Code  Data register
 ``BYPASS``     1111  1 bit
 =============  ====  ==========================================================================
 
-Other codes select ``BYPASS``. The instruction register captures 0001. A run is March C- over 512 addresses, twice, so 10,240 memory operations from the ``clk`` edge on which BIST takes the macros, and done rises on the 10,244th edge, once the last read has been registered and compared. The fail flags are captured only while the synchronized done is high, and read 0
+Other codes select ``BYPASS``. The instruction register captures 0001. A run is March C- over 512 addresses, twice, so 10,240 memory operations. The stream ports close on the ``clk`` edge E on which the controller takes the start, its commands reach the copies beside the macros one edge later, and the operations fall on edges E + 3 to E + 10,242. Done rises on edge E + 10,245, once the last read has been registered and compared. The fail flags are captured only while the synchronized done is high, and read 0
 otherwise. Their order is bank 0 to bank 9, flag memory 0 to 2, mask memory, parent table.

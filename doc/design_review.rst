@@ -4,7 +4,11 @@ Noddy-CLU design review
 The plan was reviewed before any design work by reviewers who had taken no part in it and who were given only the
 requirements and the plan. Each finding below comes with the case that fails, and the plan was changed as stated. A
 second reading of the plan against the requirements gave findings 18 to 22. Later changes of the architecture get the
-same review, and their findings join the table.
+same review, and their findings join the table. Findings 24 to 33 come from the review of the closure changes (the
+BIST command copies and the point word zeroed in its pair's channel), given the changed plan, the requirements and
+the RTL before the change was written. That review also worked through the start, both aborts, ``rst_n`` during a
+run, done and fail, the functional state after a run, X after reset and the point word's data and timing, and found
+them sound, by working the cycles through rather than by a run.
 
 The last column names the testbench run (``+test=NAME``), the flow run or the sign-off check that covers the finding.
 Runs that belong to a later stage of the project are marked as not yet run.
@@ -172,3 +176,72 @@ Runs that belong to a later stage of the project are marked as not yet run.
      - Each bank channel is fenced during global placement to its own pair's cells, and the channels are 96 um. The
        back-to-back gaps hold no rows.
      - global route, overflow per channel (runs grt-1 and grt-2)
+   * - 24
+     - The ten BIST command copies share every input, so after the flatten the synthesis merges them back into one
+       register, which again drives all 205 pins, and the select query still matches that one register.
+     - High
+     - The synthesis script keeps the copies' flops apart. The flow stops unless it finds the controller's select and
+       ten copies, and 55 copy registers for the bank pairs.
+     - synthesis of fc28640 (ten copy selects in the netlist); the select and copy counts in every flow run
+   * - 25
+     - A copy sits beside its macro, so its paths to the macro pins are far shorter than the macros' 0.7 to 1.1 ns
+       input hold at the slow corner, and the flow repaired hold in the functional mode only.
+     - High
+     - Hold is repaired in the BIST mode as well, after the tree and on the global routes.
+     - sign-off slack hold/bist at every corner (closing run, not yet run)
+   * - 26
+     - A copy's select drives both banks' multiplexers, about 146 pins, and is a constant under either mode's case
+       analysis, so electrical repair would leave it unbuffered as before.
+     - High
+     - Electrical repair runs a second pass with every BIST select free.
+     - sign-off electrical in every mode, slack setup/shift (closing run, not yet run)
+   * - 27
+     - In scan shift the select copies carry shift data, so a case value on them in the shift mode would hide their
+       chain hops and the shift paths to the macro pins.
+     - Medium
+     - The shift mode holds no BIST select.
+     - sign-off slack shift; scan shift through every chain (closing run, not yet run)
+   * - 28
+     - The fence rule as first stated, no member with inputs from a pair and from outside, would take the wrapper
+       multiplexers, the point word's input multiplexer and the copies out of their channels.
+     - Medium
+     - The rule has three parts: cells on a bank's nets and the pair's copy are members, any other cell only when
+       every net stays within one pair, and a cell with inputs from two pairs never.
+     - place stage's channel report (55 copy registers taken, no cell with inputs from two pairs)
+   * - 29
+     - ``mbist`` did not pin the done timing: done one, two or five cycles late, one cycle early, and the ports
+       closed without the start term all passed, since one timed poll only catches a shift across a ``tck`` edge.
+     - Medium
+     - The done count is derived from the command copies' cycle (E + 10,245 from the edge that closes the ports), one
+       timed poll lands on the last edge where done must read 0 and another on the first where it must read 1, and
+       ``mbist`` also runs at four ``tck`` phase offsets so that a one-cycle shift crosses a ``tck`` edge. The
+       sign-off's bench list holds 12 runs, so only the offset 0 is in it; the other four run in ``make bench``.
+     - ``mbist`` at offsets 0, 8, 16, 24 and 32 ns (done one cycle early is caught at 32 ns only, two early at 24
+       and 32 ns, one late at 0 ns)
+   * - 30
+     - Nothing showed that the stream ports close before the first BIST access, since BIST only started from idle.
+     - Medium
+     - The memory models record every access while the bench watches a BIST start, and the bench requires the input
+       ready and both output valids low from the edge before the first access. A BIST start in mid-traffic is added.
+     - ``mbist`` (ports closed two cycles late is caught in all five runs and ``mbist_fault``)
+   * - 31
+     - A register stage east of the array, the fallback for the point word's timing, would lose the third of three
+       reads in flight with the point port stalled, because the formatter counts only two.
+     - Medium
+     - The fallback is not taken: the point word keeps its two-cycle latency, and the formatter is unchanged.
+     - ``backpressure``; functional setup on the extracted layout (closing run, not yet run)
+   * - 32
+     - Moving M0 beside P0 leaves no room for the output pins between them and moves the clock sinks farthest from
+       the clock pin while the skew sits at 0.598 of 0.6 ns.
+     - Low
+     - The output pins go west of M0 in that trial, and the trial is judged at the clock tree as well as at global
+       route.
+global route and clock tree of the closure runs with M0 at the southwest corner and beside P0 (in progress)
+   * - 33
+     - The new check stage needs a reset like the others, or X reaches the fail flags after reset. Aborts by writing
+       the start level low and ``rst_n`` during a run were not in the bench.
+     - Low
+     - The check stage resets asynchronously. ``mbist`` aborts a run by writing the start level low and by ``rst_n``,
+       each followed by a point in the first cycle after ``rst_n`` against the model, and ``mbist_fault`` requires
+       every fail flag to read 0 on a run after an aborted one.
+     - four-state reset check on the final netlist (closing run, not yet run); ``mbist``, ``mbist_fault``

@@ -7,8 +7,9 @@ BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 BENCH_SOURCES := $(wildcard rtl/*.sv) tb/noddy_clu_tb.sv
 
-# own macro models, which take read faults from +memory_fault
+# the package shared with the bench, then the own macro models, which take read faults from +memory_fault
 BENCH_MODELS := \
+	tb/clu_memory_watch.sv \
 	tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv \
 	tb/RM_IHPSG13_2P_256x16_c2_bm_bist.sv \
 	tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
@@ -25,6 +26,10 @@ BENCH_RUNS := \
 	"+test=config" \
 	"+test=reset" \
 	"+test=mbist" \
+	"+test=mbist +tck_phase_ns=8" \
+	"+test=mbist +tck_phase_ns=16" \
+	"+test=mbist +tck_phase_ns=24" \
+	"+test=mbist +tck_phase_ns=32" \
 	"+test=mbist_fault +memory_fault=u_bank6:a:45:17:0,u_flag1:a:165:9:1,u_flag2:b:20:3:0,u_mask:a:300:30:1,u_parent:b:511:0:0" \
 	"+test=exhaustion" \
 	"+test=malformed" \

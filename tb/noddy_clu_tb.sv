@@ -2,6 +2,8 @@
 
 module noddy_clu_tb;
 
+  import clu_memory_watch::*;
+
   localparam int MAX_BEATS = 1 << 17;
   localparam int MAX_RECORDS = 1 << 16;
   localparam int MAX_READS = 1 << 10;
@@ -20,9 +22,14 @@ module noddy_clu_tb;
   localparam logic [3:0] IR_UNUSED = 4'b0110;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
   localparam logic [31:0] IDCODE_VALUE = 32'h0c10_d001;
-  localparam int BIST_RUN_CYCLES = 10244;
-  localparam int BIST_DONE_CYCLES = 10244;
   localparam real TCK_PERIOD_NS = 40.0;
+  localparam real TCK_ALIGN_NS = 2.0;
+
+  // The ports close on edge E, where the controller takes the start. Its first command is registered on E + 1 and
+  // copied beside the macros on E + 2, so the 10,240 operations of the march fall on E + 3 to E + 10,242. The last
+  // read is registered on E + 10,243 and compared on E + 10,244, and done rises on E + 10,245.
+  localparam int BIST_DONE_CYCLES = 10245;
+  localparam int MEMORIES = 15;
 
   localparam logic [8:0] OVERFLOW_LABEL = 9'd511;
   localparam logic [63:0] PROBE_POINT = 64'h0020_0000_0000_0001;
@@ -95,9 +102,28 @@ module noddy_clu_tb;
   end
 
   // tck is started off the clk grid on purpose, so the two never keep a fixed phase
+  real tck_phase_ns = 0.0;
+  real tck_hold_ns = 0.0;
+  bit  tck_align = 1'b0;
+
   initial begin
+    void'($value$plusargs("tck_phase_ns=%f", tck_phase_ns));
     #13.1;
-    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD_NS / 2.0) tck = 1'b1;
+      #(TCK_PERIOD_NS / 2.0) tck = 1'b0;
+
+      // low phase stretched on request, to a set phase of clk or by a set time
+      if (tck_align) begin
+        @(posedge clk);
+        #(TCK_ALIGN_NS);
+        tck_align = 1'b0;
+      end
+      if (tck_hold_ns > 0.0) begin
+        #(tck_hold_ns);
+        tck_hold_ns = 0.0;
+      end
+    end
   end
 
   real tck_rise_ns = 0.0;
@@ -181,13 +207,23 @@ module noddy_clu_tb;
   bit label_merged [512];
 
   // test access port timing
-  longint poll_edge = 0;
-  longint bist_start_edge = 0;
-  longint bist_take_edge = -1;
-  bit     bist_watch = 1'b0;
-  bit     bist_timed = 1'b0;
-  real    done_visible_ns = 0.0;
+  typedef enum int {
+    POLL_NONE,
+    POLL_LAST_LOW,
+    POLL_FIRST_HIGH
+  } bist_poll_t;
+
+  longint     poll_edge = 0;
+  longint     bist_start_edge = 0;
+  longint     bist_take_edge = -1;
+  longint     bist_done_edge = -1;
+  bit         bist_watch = 1'b0;
+  bit         bist_timed = 1'b0;
+  bist_poll_t bist_poll = POLL_NONE;
+  real        done_visible_ns = 0.0;
   logic [14:0] expected_fail = '0;
+
+  longint last_open_edge = -1;
 
   function automatic void report(string message);
     error_count++;
@@ -208,6 +244,10 @@ module noddy_clu_tb;
              case_name, in_next, in_count, pt_next, pt_count, rec_next, rec_count, rb_next, rb_count);
     $display("BENCH FAIL %s", message);
     $finish;
+  endfunction
+
+  function automatic longint edge_at(realtime at_ns);
+    return longint'(at_ns / period_ns + 0.5);
   endfunction
 
   // union of point indices, the smallest index is the root
@@ -584,6 +624,8 @@ module noddy_clu_tb;
       return;
     end
     if (bist_watch && bist_take_edge < 0 && s_axis_tready === 1'b0) bist_take_edge = edge_count;
+    if (bist_watch && (s_axis_tready !== 1'b0 || m_axis_pt_tvalid !== 1'b0 || m_axis_rec_tvalid !== 1'b0))
+      last_open_edge = edge_count + 1;
     if (ports_closed && (s_axis_tready !== 1'b0 || m_axis_pt_tvalid !== 1'b0 || m_axis_rec_tvalid !== 1'b0))
       report($sformatf("port open while BIST holds the macros (tready %b, pt valid %b, rec valid %b)",
                        s_axis_tready, m_axis_pt_tvalid, m_axis_rec_tvalid));
@@ -591,10 +633,11 @@ module noddy_clu_tb;
     if (edges_since_reset == 6 && !ready_seen && !ports_closed)
       report("s_axis_tready still low four cycles after the reset was released");
 
-    // held outputs
-    if (pt_holding && !ports_closed && (m_axis_pt_tvalid !== 1'b1 || {m_axis_pt_tlast, m_axis_pt_tdata} !== pt_held))
+    // held outputs, which a BIST start may withdraw as it closes the ports
+    if (pt_holding && !ports_closed && !(bist_watch && m_axis_pt_tvalid === 1'b0)
+        && (m_axis_pt_tvalid !== 1'b1 || {m_axis_pt_tlast, m_axis_pt_tdata} !== pt_held))
       report($sformatf("labeled point %h withdrawn or changed before its transfer", pt_held[63:0]));
-    if (rec_holding && !ports_closed
+    if (rec_holding && !ports_closed && !(bist_watch && m_axis_rec_tvalid === 1'b0)
         && (m_axis_rec_tvalid !== 1'b1 || {m_axis_rec_tlast, m_axis_rec_tdata} !== rec_held))
       report($sformatf("record word %h withdrawn or changed before its transfer", rec_held[31:0]));
     pt_holding = m_axis_pt_tvalid === 1'b1 && !pt_transfer;
@@ -857,15 +900,21 @@ module noddy_clu_tb;
 
   task automatic bist_status(output logic done, output logic [14:0] fail);
     logic [31:0] status;
+    bit          due;
+    string       shift;
     poll_edge = edge_count;
     tap_dr(16, '0, status);
     done = status[0];
     fail = status[15:1];
     if ($isunknown(status[15:0])) report($sformatf("BIST_STAT reads %b", status[15:0]));
     if (!done && fail != '0) report($sformatf("fail flags %b read while done is low", fail));
-    if (bist_timed && done !== (tap_capture_ns > done_visible_ns - 1.0))
-      report($sformatf("BIST done reads %b at the capture edge at %0.1f ns, from %0.1f ns it must read 1", done,
-                       tap_capture_ns, done_visible_ns));
+    due = tap_capture_ns > done_visible_ns - 1.0;
+    if (due) shift = "late";
+    else shift = "early";
+    if (bist_timed && done !== due)
+      report($sformatf("BIST done reads %b at the capture at %0.1f ns where it must read %b, so it rose %s: due on clk edge %0d (%0d after the ports closed on %0d), first seen by the capture at %0.1f ns",
+                       done, tap_capture_ns, due, shift, bist_done_edge, BIST_DONE_CYCLES,
+                       bist_take_edge, done_visible_ns));
   endtask
 
   task automatic set_bist_start(input logic level);
@@ -874,21 +923,22 @@ module noddy_clu_tb;
     tap_dr(1, {31'd0, level}, unused);
   endtask
 
+  // A timed run has one poll placed so that its capture falls on the last tck edge where done must read 0, or on the
+  // first where it must read 1. Every other poll of the run must agree with the same timeline.
   task automatic wait_bist_done(input logic level);
     logic        done;
     logic [14:0] fail;
-    real         last_edge_ns;
+    real         target_ns;
     select_instruction(IR_BIST_STAT);
     done = ~level;
 
-    // the first poll is timed so that its capture falls on the last tck edge before done can be seen
     if (level && bist_timed) begin
-      last_edge_ns = done_visible_ns - TCK_PERIOD_NS;
-      while ($realtime + 3.0 * TCK_PERIOD_NS < last_edge_ns - 1.0) @(posedge tck);
+      target_ns = bist_poll == POLL_LAST_LOW ? done_visible_ns - TCK_PERIOD_NS : done_visible_ns;
+      while ($realtime + 3.0 * TCK_PERIOD_NS < target_ns - 1.0) @(posedge tck);
       bist_status(done, fail);
-      if (tap_capture_ns < last_edge_ns - 1.0 || tap_capture_ns > last_edge_ns + 1.0)
-        report($sformatf("the timed BIST_STAT capture came at %0.1f ns, not on the last edge at %0.1f ns",
-                         tap_capture_ns, last_edge_ns));
+      if (tap_capture_ns < target_ns - 1.0 || tap_capture_ns > target_ns + 1.0)
+        report($sformatf("the timed BIST_STAT capture came at %0.1f ns, not on the edge at %0.1f ns", tap_capture_ns,
+                         target_ns));
     end
     for (int poll = 0; poll < BIST_POLLS && done !== level; poll++) bist_status(done, fail);
     if (level) bist_timed = 1'b0;
@@ -902,34 +952,89 @@ module noddy_clu_tb;
     longint cycles;
     cycles = poll_edge - bist_start_edge;
     $display("BIST done seen %0d cycles after its start", cycles);
-    if (cycles < BIST_RUN_CYCLES - 20 || cycles > BIST_RUN_CYCLES + 200)
-      report($sformatf("BIST done seen %0d cycles after its start, a run takes %0d", cycles, BIST_RUN_CYCLES));
+    if (cycles < BIST_DONE_CYCLES - 20 || cycles > BIST_DONE_CYCLES + 200)
+      report($sformatf("BIST done seen %0d cycles after its start, a run takes %0d", cycles, BIST_DONE_CYCLES));
   endtask
 
-  // the start level needs two synchronizer stages and an edge detector before BIST can take the macros, so the
-  // closed-port check begins 16 cycles after Update-DR
-  task automatic start_bist();
-    real done_ns;
-    if (s_axis_tready !== 1'b1) report("s_axis_tready low before the BIST start");
+  // The march's first operation writes word 0 of every memory on one edge, and no port may be open from the edge
+  // before it. A start on an idle block, past the linker's initialisation of the parent table after rst_n, must
+  // also find the memories untouched until then.
+  function automatic void check_first_access(bit quiet);
+    longint first_access;
+    longint first_enable_edge;
+    first_access = -1;
+    foreach (memory_march_ns[memory])
+      if (edge_at(memory_march_ns[memory]) > first_access) first_access = edge_at(memory_march_ns[memory]);
+    if (memory_march_ns.num() != MEMORIES) begin
+      report($sformatf("%0d of the %0d memories saw the march's first write within 16 cycles of the BIST start",
+                       memory_march_ns.num(), MEMORIES));
+      return;
+    end
+    first_enable_edge = edge_at(memory_first_enable_ns);
+    $display("BIST first access on clk edge %0d, %0d edges after the start, stream ports last open on edge %0d",
+             first_access, first_access - bist_start_edge, last_open_edge);
+    if (last_open_edge >= first_access - 1)
+      report($sformatf("a stream port was open on clk edge %0d, and the first BIST access came on edge %0d, so the ports were not closed from the edge before it",
+                       last_open_edge, first_access));
+    if (quiet && first_enable_edge != first_access)
+      report($sformatf("a memory was enabled on clk edge %0d after a BIST start on an idle block, the march's first write came on edge %0d",
+                       first_enable_edge, first_access));
+  endfunction
+
+  // The start level needs two synchronizer stages and an edge detector before BIST can take the macros, so the
+  // closed-port check begins 16 cycles after Update-DR. A start that is not from idle finds the ports closed or
+  // busy, so its take edge is not seen and the run cannot be timed.
+  task automatic start_bist(input bist_poll_t poll, input bit from_idle = 1'b1);
+    logic [31:0] unused;
+    real         done_ns;
+    bit          quiet;
+    if (from_idle && s_axis_tready !== 1'b1) report("s_axis_tready low before the BIST start");
+    quiet = from_idle && edges_since_reset >= 1000 && !case_running;
     bist_take_edge = -1;
-    bist_watch = 1'b1;
-    set_bist_start(1'b1);
+    last_open_edge = -1;
+    memory_watch_clear();
+    select_instruction(IR_BIST_CTRL);
+
+    // The start scan begins at a set phase of clk, so every run sees the same synchronizer delay, and tck is then
+    // held low for tck_phase_ns. Done is polled on tck edges counted from the start, so only this hold moves its
+    // rise across the tck grid, and five runs at holds 8 ns apart put a one-cycle shift of done across an edge in
+    // at least one of them.
+    tck_align = 1'b1;
+    wait (!tck_align);
+    tap_dr(1, 32'h1, unused);
     bist_start_edge = edge_count;
+    bist_watch = 1'b1;
+    memory_watch = 1'b1;
+    tck_hold_ns = tck_phase_ns;
     extend_watchdog(400000);
     repeat (16) @(posedge clk);
     ports_closed = 1'b1;
     probe_valid = 1'b1;
     bist_watch = 1'b0;
+    memory_watch = 1'b0;
+    check_first_access(quiet);
+    if (poll == POLL_NONE) return;
     if (bist_take_edge < 0) begin
       report("BIST did not take the ports within 16 cycles of its start");
       return;
     end
 
-    // Done rises on edge BIST_DONE_CYCLES after the one that closed the ports, is sampled by the first tck edge
-    // after it and reaches a capture two tck edges later.
-    done_ns = (real'(bist_take_edge + BIST_DONE_CYCLES) - 0.5) * period_ns;
+    // done is sampled by the first tck edge after it and reaches a capture two tck edges later
+    wait (tck_hold_ns == 0.0);
+    @(posedge tck);
+    bist_done_edge = bist_take_edge + BIST_DONE_CYCLES;
+    done_ns = (real'(bist_done_edge) - 0.5) * period_ns;
     done_visible_ns = tck_rise_ns + TCK_PERIOD_NS * ($floor((done_ns - tck_rise_ns) / TCK_PERIOD_NS) + 3.0);
+    bist_poll = poll;
     bist_timed = 1'b1;
+  endtask
+
+  // rst_n alone, with no case after it
+  task automatic pulse_reset();
+    @(posedge clk);
+    reset_left = 4;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
   endtask
 
   // tests
@@ -1055,8 +1160,8 @@ module noddy_clu_tb;
     bist_status(done, fail);
     if (done !== 1'b0) report("BIST done before any run");
 
-    // first run to done
-    start_bist();
+    // first run to done, polled on the last edge where done reads 0
+    start_bist(POLL_LAST_LOW);
     wait_bist_done(1'b1);
     check_bist_length();
     set_bist_start(1'b0);
@@ -1064,7 +1169,7 @@ module noddy_clu_tb;
 
     // abort by trst_n alone
     set_bist_start(1'b1);
-    repeat (BIST_RUN_CYCLES / 3) @(posedge clk);
+    repeat (BIST_DONE_CYCLES / 3) @(posedge clk);
     select_instruction(IR_BIST_STAT);
     bist_status(done, fail);
     if (done !== 1'b0) report("second BIST run done before its abort");
@@ -1077,13 +1182,47 @@ module noddy_clu_tb;
     // rst_n, then a point in the first cycle
     run_case("reset");
 
-    // start level left high across rst_n
-    start_bist();
+    // abort by the start level falling
+    start_bist(POLL_NONE);
+    repeat (BIST_DONE_CYCLES / 3) @(posedge clk);
+    select_instruction(IR_BIST_STAT);
+    bist_status(done, fail);
+    if (done !== 1'b0) report("BIST run done before the start level fell");
+    set_bist_start(1'b0);
+    wait_bist_done(1'b0);
+    repeat (200) @(posedge clk);
+    run_case("reset");
+
+    // rst_n in the middle of a run, the start level still high
+    start_bist(POLL_NONE);
+    repeat (BIST_DONE_CYCLES / 3) @(posedge clk);
+    run_case("reset");
+    set_bist_start(1'b0);
+    wait_bist_done(1'b0);
+
+    // start in mid-traffic with gaps on the input and the point port's ready toggling, run to done, then the
+    // sequence that follows any run
+    set_traffic(GAP_RANDOM, 30, 50, 60);
+    case_load("scenes");
+    arm_case(4);
+    wait (case_running);
+    repeat (2000 + $urandom_range(1000)) @(posedge clk);
+    if (case_done) report("case scenes was not in mid-traffic at the BIST start");
+    start_bist(POLL_NONE, 1'b0);
+    cut_case();
+    wait_bist_done(1'b1);
+    set_bist_start(1'b0);
+    wait_bist_done(1'b0);
+    set_traffic(GAP_NONE, 0, 100, 100);
+    run_case("reset");
+
+    // start level left high across rst_n, polled on the first edge where done reads 1
+    start_bist(POLL_FIRST_HIGH);
     wait_bist_done(1'b1);
     check_bist_length();
     case_load("reset");
     arm_case(4);
-    quiet_until = edge_count + BIST_RUN_CYCLES + 1000;
+    quiet_until = edge_count + BIST_DONE_CYCLES + 1000;
     while (!case_done || edge_count < quiet_until) begin
       bist_status(done, fail);
       if (done !== 1'b0) report("BIST ran again after rst_n with the start level still high");
@@ -1134,7 +1273,36 @@ module noddy_clu_tb;
     set_traffic(GAP_NONE, 0, 100, 100);
     tap_reset();
     check_idcode();
-    start_bist();
+    start_bist(POLL_LAST_LOW);
+    wait_bist_done(1'b1);
+    check_bist_length();
+    set_bist_start(1'b0);
+    wait_bist_done(1'b0);
+
+    // A run aborted by the start level falling, once every fault has been read, and a restart with the faults
+    // switched off in the models. The restart must show no fail flag.
+    start_bist(POLL_NONE, 1'b0);
+    repeat (BIST_DONE_CYCLES * 4 / 5) @(posedge clk);
+    set_bist_start(1'b0);
+    wait_bist_done(1'b0);
+    memory_faults_on = 1'b0;
+    expected_fail = '0;
+    start_bist(POLL_NONE, 1'b0);
+    wait_bist_done(1'b1);
+    check_bist_length();
+    set_bist_start(1'b0);
+    wait_bist_done(1'b0);
+
+    // the same across rst_n in the middle of a run
+    memory_faults_on = 1'b1;
+    start_bist(POLL_NONE, 1'b0);
+    repeat (BIST_DONE_CYCLES * 4 / 5) @(posedge clk);
+    pulse_reset();
+    set_bist_start(1'b0);
+    wait_bist_done(1'b0);
+    memory_faults_on = 1'b0;
+    repeat (50) @(posedge clk);
+    start_bist(POLL_FIRST_HIGH);
     wait_bist_done(1'b1);
     check_bist_length();
     set_bist_start(1'b0);

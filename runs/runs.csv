@@ -52,3 +52,5 @@ route-3,detailed route antenna and gds,,,,0,0,1013074,57.1,commit d142fc9: 26785
 signoff-3,sign-off (whole run stopped),-50.843,,-0.125,0,0,1013074,57.1,layout of route-3: stopped at the session's end; antenna 2 nets; parasitics whole; func setup -2.706 (152 endpoints) and func hold -0.124 (4 endpoints at F2 A_DIN); BIST -50.8; clock slew 199.5 ps on 10 pins; routing pass; lvs matches (fails only on a stale pending row); rtl fails (2152 registers); drc goals record not finished
 own-scripts-4,own checks on the new flow's final layout,,,,,,,,clock slow 2.107-2.705 skew 0.598 and fast 0.908-1.264 skew 0.356; spares fail (10 cells beyond 150 um in the clock corner); decap floorplan scan shift and reset check pass
 rtl-1,rtl check along the flow,,,,,,,,databases of signoff-3's layout: rtl fails identically from the synthesized netlist on (2152 registers; 41 RTL registers without a partner from 106 merged flops); with every flop kept in synthesis every rtl item passes on the synthesized netlist
+grt-13,global route and repair,-0.017,-0.0,0.050,0,not run,1037389,57.9,commit 6bb46d7 clean clone (closure freeze fc28640): placed -0.435; tree +0.108/+0.046; fresh route -0.059; after the second repair only the mask read into the linker misses
+grt-14,global route and repair (trial),-0.582,-3.5,0.012,0,not run,1040943,58.0,as grt-13 with M0 beside P0 and the output pins under the array's east end (uncommitted floorplan): worse at every route; not taken

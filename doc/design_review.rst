@@ -236,7 +236,7 @@ Runs that belong to a later stage of the project are marked as not yet run.
      - Low
      - The output pins go west of M0 in that trial, and the trial is judged at the clock tree as well as at global
        route.
-global route and clock tree of the closure runs with M0 at the southwest corner and beside P0 (in progress)
+runs grt-13 and grt-14: beside P0, setup after repair -0.582 ns against -0.017 ns at the southwest corner, so M0 stays there
    * - 33
      - The new check stage needs a reset like the others, or X reaches the fail flags after reset. Aborts by writing
        the start level low and ``rst_n`` during a run were not in the bench.

@@ -30,6 +30,6 @@ moved into the band's west part under the array, crowds the line buffer's east s
 stays at the southwest corner, and grt-13 goes on to detailed routing. Congestion pictures: runs/grt-13.png and
 runs/grt-14.png (macros dark, gcells at 90% of capacity light, overflow red; there is none).
 
-Placement setup reads worse than at the tree here than in grt-12 (+0.234 placed) because the flow's estimates now
+Placed setup reads worse here than in place-11 (+0.234 ns) because the flow's estimates now
 carry the kit's cut resistance and 12% more capacitance at the slow corner; the worst placed path, the BIST start
 synchronizer into the linker's list count (-0.435 ns), is repaired before the tree.

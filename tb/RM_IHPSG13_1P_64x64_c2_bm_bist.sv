@@ -1,6 +1,4 @@
-module RM_IHPSG13_1P_64x64_c2_bm_bist
-  import clu_memory_watch::*;
-(
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
   input  logic        A_WEN,
@@ -99,7 +97,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist
   end
 
   function automatic logic [BITS-1:0] read_port(logic [5:0] address, logic [BITS-1:0] word);
-    if (fault_on && memory_faults_on && int'(address) == fault_word) word[fault_bit] = fault_value;
+    if (fault_on && clu_memory_watch::memory_faults_on && int'(address) == fault_word) word[fault_bit] = fault_value;
     return word;
   endfunction
 
@@ -115,8 +113,8 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist
 
   // accesses go to the bench while it watches a BIST start, the march's first write ({w0} at word 0) marked
   always @(posedge a_clk) begin
-    if (memory_watch && a_men === 1'b1)
-      memory_access(path, a_wen === 1'b1 && a_addr == '0 && a_din == '0);
+    if (clu_memory_watch::memory_watch && a_men === 1'b1)
+      clu_memory_watch::memory_access(path, a_wen === 1'b1 && a_addr == '0 && a_din == '0);
   end
 
   assign A_DOUT = a_data;

@@ -1,6 +1,4 @@
-module RM_IHPSG13_2P_512x32_c2_bm_bist
-  import clu_memory_watch::*;
-(
+module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
   input  logic        A_WEN,
@@ -127,7 +125,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist
   end
 
   function automatic logic [BITS-1:0] read_port(int port, logic [8:0] address, logic [BITS-1:0] word);
-    if (fault_on[port] && memory_faults_on && int'(address) == fault_word[port])
+    if (fault_on[port] && clu_memory_watch::memory_faults_on && int'(address) == fault_word[port])
       word[fault_bit[port]] = fault_value[port];
     return word;
   endfunction
@@ -154,13 +152,13 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist
 
   // accesses go to the bench while it watches a BIST start, the march's first write ({w0} at word 0) marked
   always @(posedge a_clk) begin
-    if (memory_watch && a_men === 1'b1)
-      memory_access(path, a_wen === 1'b1 && a_addr == '0 && a_din == '0);
+    if (clu_memory_watch::memory_watch && a_men === 1'b1)
+      clu_memory_watch::memory_access(path, a_wen === 1'b1 && a_addr == '0 && a_din == '0);
   end
 
   always @(posedge b_clk) begin
-    if (memory_watch && b_men === 1'b1)
-      memory_access(path, b_wen === 1'b1 && b_addr == '0 && b_din == '0);
+    if (clu_memory_watch::memory_watch && b_men === 1'b1)
+      clu_memory_watch::memory_access(path, b_wen === 1'b1 && b_addr == '0 && b_din == '0);
   end
 
   assign A_DOUT = a_data;

@@ -252,6 +252,48 @@ switch $step {
     }
     set antennas [check_antennas -report_file [report_file $stem.antenna]]
     puts "FLOW 5_4_eco round $round routed: violations $violations antenna nets $antennas"
+
+    # The rerouted nets can break the antenna rule again (run closing-1: 1 net before the first round, 25 after it),
+    # so diodes go in as in the antenna stage, with the dont_touch nets free for the repair alone, decap and fill
+    # back after them, and the nets on a non-default rule routed again whole.
+    set antenna_rounds 0
+    while {$antennas > 0 && $antenna_rounds < $::env(ANTENNA_LATE_ROUNDS)} {
+      incr antenna_rounds
+      remove_fillers
+      set held {}
+      foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          lappend held $net
+        }
+      }
+      set failed [catch {repair_antennas -ratio_margin 30} message]
+      foreach net $held {
+        $net setDoNotTouch 1
+      }
+      if {$failed} {
+        error "antenna repair stopped in round $round, antenna round $antenna_rounds: $message"
+      }
+      source flow/decap.tcl
+      global_connect
+      check_placement -verbose
+
+      foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route -output_drc [report_file $stem.drc] -output_maze [stage_file $stem.maze] \
+        -droute_end_iter $::env(DRT_ITERATIONS) -or_seed 1 -verbose 1 -drc_report_iter_step 5
+      set violations 0
+      if {[file exists [report_file $stem.drc]]} {
+        set channel [open [report_file $stem.drc]]
+        set violations [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+      }
+      set antennas [check_antennas -report_file [report_file $stem.antenna]]
+      puts "FLOW 5_4_eco round $round antenna round $antenna_rounds: violations $violations antenna nets $antennas"
+    }
     set channel [open [report_file $stem.route] w]
     puts $channel [list violations $violations antennas $antennas]
     close $channel

@@ -99,7 +99,7 @@ route-antenna: route-detail
 # while anything is left; router violations or new antenna nets stop the flow here after 5_4_eco.odb is written
 eco: route-antenna
 	@$(STAGE) eco $(RESULTS)/5_4_eco.odb -after route-antenna -files $(ROADS) flow/eco.tcl flow/eco_session.tcl flow/decap.tcl \
-	  -vars ECO_ROUNDS ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS $(KIT_VARS) -- tclsh flow/eco.tcl
+	  -vars ECO_ROUNDS ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- tclsh flow/eco.tcl
 
 finish: eco
 	@$(STAGE) finish $(RESULTS)/6_final.odb -after eco -files $(ROADS) flow/finish.tcl \

@@ -54,3 +54,4 @@ own-scripts-4,own checks on the new flow's final layout,,,,,,,,clock slow 2.107-
 rtl-1,rtl check along the flow,,,,,,,,databases of signoff-3's layout: rtl fails identically from the synthesized netlist on (2152 registers; 41 RTL registers without a partner from 106 merged flops); with every flop kept in synthesis every rtl item passes on the synthesized netlist
 grt-13,global route and repair,-0.017,-0.0,0.050,0,not run,1037389,57.9,commit 6bb46d7 clean clone (closure freeze fc28640): placed -0.435; tree +0.108/+0.046; fresh route -0.059; after the second repair only the mask read into the linker misses
 grt-14,global route and repair (trial),-0.582,-3.5,0.012,0,not run,1040943,58.0,as grt-13 with M0 beside P0 and the output pins under the array's east end (uncommitted floorplan): worse at every route; not taken
+closing-1,closing run from an empty build folder,-0.207,,0.023,0,0,,,commit 14af4cc to route-antenna (same figures as grt-13) and e6223fc for eco finish gds: detailed route 0 violations; antenna 259 to 1 net; eco one round: func -1.930 to -0.207 and BIST -1.694 to -0.207 at slow; hold met; antenna 0; clock slow 2.266-2.851 skew 0.585; spares one group spread 86.2 um

@@ -17,7 +17,13 @@ foreach macro $::env(MACROS) {
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
-design_settings
+
+# design_settings without its corner parasitics, which name the slow and fast scenes of a two-corner session and stop
+# this one-corner session (STA-0107); the extracted parasitics below don't use them
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # extracted parasitics of a routed database where CLOCK_SPEF names them, else placement estimates with the clock
 # wires on Metal4 and Metal5

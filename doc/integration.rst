@@ -1,0 +1,274 @@
+Noddy-CLU integration
+=====================
+
+``noddy_clu`` is delivered as one flat hard block on IHP SG13G2: a filled layout with the kit's cell and SRAM
+layouts merged in, a LEF abstract, the final netlist, Liberty timing models, parasitics and constraints by mode. Its
+function, ports and registers are given in the Noddy-CLU specification and the Noddy-CLU interface document. The
+README states whether the block is signed off and gives the measured figures with their runs.
+
+The block
+---------
+
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze. The core is 4,759 sites of 0.48 um by 403 rows of 3.78 um, which is
+2,284.32 x 1,523.34 um. The die adds 21 sites (10.08 um) on the west and east and 3 rows (11.34 um) on the south and
+north, so the block is 2,304.48 x 1,546.02 um (3,562,772 um2) with its origin at the southwest corner. Mid-height is
+y = 773.01 um.
+
+Layers
+~~~~~~
+
+==============  ======================================================================================================
+Layer           Use in the block
+==============  ======================================================================================================
+Metal1          cell wiring and standard-cell rails of 0.44 um
+Metal2, Metal3  signal routing and the signal pins (Metal2 on the north and south edges, Metal3 on the west edge)
+Metal4          signal routing and the SRAM supply pins
+Metal5          signal routing, horizontal supply straps of 2 um in VDD and VSS pairs every 45.36 um (12 rows), and
+                2 um stripes on a 16 um pitch across every SRAM
+TopMetal1       vertical supply straps of 10 um over the core height, VDD and VSS 4 um apart, a pair every 76.815 um.
+                These straps are the supply pins
+TopMetal2       no wiring, but density fill outside a 100 um band at mid-height (see Open items)
+==============  ======================================================================================================
+
+Signals are routed on Metal2 to Metal5 only. Every metal from Metal1 to TopMetal2 also carries density fill in the
+GDS, kept half a fill spacing inside the outline, so chip-level fill beside the block must keep the other half.
+
+Pins
+~~~~
+
+Every pin lies on the die edge. ``place_pins`` spreads each group inside the span below with at least 2 um between
+pins, and the LEF gives each pin's exact shape. The east edge has no pins.
+
+=====  ======  ==================================================================  ======================
+Edge   Layer   Ports                                                               Span (um)
+=====  ======  ==================================================================  ======================
+west   Metal3  ``s_axis_*`` (69 pins)                                              y 819.39 to 1,526.02
+south  Metal2  ``m_axis_pt_*`` and ``m_axis_rec_*`` (102 pins)                     x 880.49 to 1,593.48
+north  Metal2  ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``,        x 984.48 to 1,774.40
+               ``scan_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` (23 pins)
+north  Metal2  ``clk`` and ``rst_n``, at the northeast corner                      x 2,244.48 to 2,284.48
+=====  ======  ==================================================================  ======================
+
+The spans follow the floorplan. The input span runs from 53% of the die height to 20 um below the top, beside the
+parser. The output span lies between the mask memory and the parent table on the south edge, 15 um clear of each. The
+test span runs from 20 um east of the bank array to 100 um west of the flag memories, over the test access port. The
+reserved input bits ``s_axis_tdata[54]``, ``[55]`` and ``[61]`` are never read inside the block.
+
+Supply
+~~~~~~
+
+``VDD`` and ``VSS`` are pins on the TopMetal1 straps only. The chip's TopMetal2 strap pair crosses the block from east
+to west at mid-height and must drop five taps per rail through TopVia2 onto the straps, at these points:
+
+====  ==================================================  =======  =====================================
+Rail  x (um)                                              y (um)   Position
+====  ==================================================  =======  =====================================
+VDD   230.448, 691.344, 1,152.240, 1,613.136, 2,074.032   773.010  W/10, 3W/10, 5W/10, 7W/10 and 9W/10
+VSS   244.448, 705.344, 1,166.240, 1,627.136, 2,088.032   773.010  14 um east of each VDD tap
+====  ==================================================  =======  =====================================
+
+A VDD strap is centred on each VDD point and its VSS strap lies beside it, and the grid stage stops if a strap does
+not cover its point. These ten points are the only feed points of the block's IR analysis, so the block's figure is
+its drop below them. The block's limit is 2% per rail at 1.25 times
+the dense-scene power, which is 1.6% at the dense-scene power itself. The chip's drop down to the taps adds to the block's drop, so the chip
+must budget its own share of the chip-level limit above these points.
+
+Keep-outs
+~~~~~~~~~
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, less each pin shape grown by its layer's spacing. The
+chip therefore routes nothing across the block below TopMetal2, and it reaches the signal pins from outside the edge
+and the straps only from above. The LEF leaves TopMetal2 open, but the fill in the GDS leaves only the band from y
+723.01 to 823.01 um free of TopMetal2 shapes. Until the open item is settled, the chip's strap pair, with its spacing
+to the fill, must lie inside that band, and no other chip wiring may cross the block on TopMetal2.
+
+Views
+-----
+
+``make handoff`` writes the views from the final database that ``make gds`` leaves in ``build/flow/results``
+(``6_final.odb``, ``6_final.v``, ``6_final_pg.v`` and the filled ``6_final.gds``), so ``make gds`` must have run
+first. The views go to ``build/flow/handoff/``, which is never committed. The target then reads each view back with
+its own tool and holds it to ``noddy_clu.manifest``, which the same session writes from the database: the die, every
+pin with its edge, layer and shape, the supply straps, the unconnected ports and the instance and macro counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - File
+     - Contents
+     - Read-back check
+   * - ``noddy_clu.gds``
+     - the filled layout, with the kit's full SRAM and cell layouts
+     - ``gds`` (KLayout): one top cell on the die outline, nothing outside it, wiring on Metal1 to TopMetal1, fill on
+       every metal, no TopMetal2 wiring, no empty SRAM cell, a label on every pin
+   * - ``noddy_clu.lef``
+     - abstract of class ``BLOCK``: signal pins, ``VDD`` and ``VSS`` as TopMetal1 straps, obstructions as above
+     - ``lef`` (OpenROAD): size, class, every pin's layer, shape and edge, supply pins on TopMetal1 only, every layer
+       but TopMetal2 covered by obstructions and pins
+   * - ``noddy_clu.v``
+     - final netlist without supply pins
+     - ``netlist`` (OpenROAD): links against the kit's views, instances, SRAMs and ports as in the layout, no supply
+   * - ``noddy_clu_pg.v``
+     - final netlist with ``VDD`` and ``VSS``
+     - ``netlist_pg``: as above, and every supply pin on its net
+   * - ``noddy_clu_slow_1p08V_125C.lib``, ``noddy_clu_typ_1p20V_25C.lib``, ``noddy_clu_fast_1p32V_m40C.lib``
+     - timing model of the ports from the ``func`` mode, one per corner
+     - ``liberty_slow``, ``_typ``, ``_fast`` (OpenSTA): reads without a warning, links with every port, an arc from its
+       clock to every budgeted port, and at slow the ``clk`` to ``m_axis_pt_tvalid`` arc within 2% of the full path
+   * - ``noddy_clu_typ.spef``, ``noddy_clu_slow.spef``, ``noddy_clu_fast.spef``
+     - parasitics of one extraction with the kit's rules, at slow and fast with ``C_UNIT`` 1.12 and 0.88 pF
+     - ``spef_slow``, ``_typ``, ``_fast`` (OpenSTA): reads without a warning, every driver with a load annotated
+   * - ``noddy_clu_func.sdc``, ``noddy_clu_bist.sdc``, ``noddy_clu_shift.sdc``
+     - the mode's constraints as OpenSTA writes them, each budget against its reference register pin, the mean clock
+       arrival per corner as comments
+     - ``sdc_func``, ``_bist``, ``_shift`` (OpenSTA): sources nothing, reads without a warning, and gives the same
+       figures to the digit as the flow's constraints
+
+``make handoff-check`` repeats the checks, or only those named in ``CHECKS`` (for example ``CHECKS="lef gds"``), and
+writes their logs to ``checks/``. ``make handoff-selftest`` damages a copy of each view (cut short, arcs, nets,
+connections or constraint lines removed) and passes only if every damaged copy fails its check.
+
+The Liberty models come from the ``func`` mode alone, so the ``bist`` and ``shift`` modes must be timed at chip
+level on the netlist with the SPEF and the hand-off SDC. The fast model uses the cells at -40 C and the SRAMs at
+-55 C, the kit's only fast SRAM corner. The slow and fast SPEF scale capacitance only, as the sign-off scales its own
+extraction, and keep the typical resistance. The flow's own SDC files source a helper of the sign-off command, so the
+hand-off SDC files, which stand alone, are the ones to use outside the repository.
+
+Clocks and modes
+----------------
+
+==========  =======================  ===========  =====================================================================
+Clock       Pin                      Period       Reaches
+==========  =======================  ===========  =====================================================================
+``clk``     north, northeast corner  8.696 ns     everything but the test access port, through ``clu_clock_mux``
+``tck``     north                    40 ns        the test access port, and in scan shift the whole core
+==========  =======================  ===========  =====================================================================
+
+The two clocks are asynchronous. Every crossing goes through a two-stage synchronizer or a capture qualified by
+one, and is bounded to one ``clk`` period.
+
+==========  =====================================================================  ================================
+Mode        Case analysis                                                          Timed at
+==========  =====================================================================  ================================
+``func``    ``scan_mode`` 0, ``scan_en`` 0, BIST select registers 0                ``clk`` 8.696 ns, ``tck`` 40 ns
+``bist``    ``scan_mode`` 0, ``scan_en`` 0, BIST select registers 1                ``clk`` 8.696 ns, ``tck`` 40 ns
+``shift``   ``scan_mode`` 1, ``scan_en`` 1                                         every register on ``tck`` at 40 ns
+==========  =====================================================================  ================================
+
+The BIST select is held on the output pins of ``u_mbist.bist_sel_q`` and of every command copy's ``select_q``, so a
+chip-level ``bist`` mode must keep that case analysis from ``noddy_clu_bist.sdc``. Every mode uses a setup
+uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns and a derate of 0.95 and 1.05 on cell and net delays.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the part of the clock period that lies outside the block, counted from the mean arrival of the clock at
+the block's registers. An input arrives at its pin at most its budget after that edge, and an
+output is at its pin its budget ahead of the next edge, which leaves the budget to the chip's wire and register. Every
+minimum is 0 ns, so the block keeps its own hold margin at the pins. In ``func`` and ``bist`` the budgets are:
+
+=======================================================================  =========  =======  ===================
+Ports                                                                    Direction  Clock    Max (ns)
+=======================================================================  =========  =======  ===================
+``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``  in         ``clk``  3.5
+``s_axis_tready``                                                        out        ``clk``  3.5
+``m_axis_pt_tdata``, ``m_axis_pt_tlast``, ``m_axis_pt_tvalid``           out        ``clk``  4.8
+``m_axis_pt_tready``                                                     in         ``clk``  4.8
+``m_axis_rec_tdata``, ``m_axis_rec_tlast``, ``m_axis_rec_tvalid``        out        ``clk``  4.3
+``m_axis_rec_tready``                                                    in         ``clk``  4.3
+``tms``, ``tdi``, ``scan_en``, ``scan_mode``                             in         ``tck``  16.0
+``tdo``                                                                  out        ``tck``  16.0
+``scan_in[7:0]``, ``scan_out[7:0]``                                      in, out    ``clk``  3.48
+``rst_n``                                                                in         none     8.696, a path bound
+``trst_n``                                                               in         none     40.0, a path bound
+=======================================================================  =========  =======  ===================
+
+In ``shift`` every input and output has 16.0 ns against ``tck``, and ``rst_n`` and ``trst_n`` are bounded to 40 ns.
+The constraints assume an ``sg13g2_buf_4`` driving every input, 10 fF on every pin and 20 fF on the stream outputs.
+A stronger load or weaker driver at chip level must be timed with the models.
+
+What the chip provides
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``clk`` at 115 MHz at the northeast pin. The block's limits are 3.0 ns of insertion delay and 0.6 ns of skew, and
+  the hand-off SDC states the mean arrival at each corner for balancing with the front end and tracker.
+* ``tck`` at 25 MHz, asynchronous to ``clk``. ``tdo`` changes on the falling edge of ``tck``.
+* ``rst_n``, asserted asynchronously. The reset is released two ``clk`` edges after ``rst_n`` rises, and
+  ``s_axis_tready`` is high at most four cycles later.
+* ``trst_n`` for the test access port. It may be held low in mission use.
+* ``scan_mode`` and ``scan_en`` at 0 in mission use. The root multiplexer is a plain ``sg13g2_mux2_2``, so
+  ``scan_mode`` must change only while ``rst_n`` is asserted or both clocks are stopped, to avoid a clock glitch.
+
+Test
+----
+
+Scan
+~~~~
+
+The core has 8 scan chains of nearly equal length, chain i from ``scan_in[i]`` to ``scan_out[i]``, each port through
+its own ``sg13g2_buf_4``. Flops are ``sg13g2_sdfrbp`` cells with their scan enable on ``scan_en``, and the clock
+gates (``sg13g2_slgcp_1``) take ``scan_en`` as test enable. With ``scan_mode`` at 1 the root multiplexer puts every
+core register on ``tck`` and the reset synchronizer passes ``rst_n`` straight to the registers, so ``rst_n`` must be
+held high while shifting and capturing. The test access port registers and the reset synchronizer are not on a chain,
+and the SRAMs are covered by the BIST. Each chain ends on a flop with a working reset, so ``scan_out`` is known after
+``rst_n`` in mission use. Shift is timed at 25 MHz in the ``shift`` mode. No mode times the capture cycle
+(``scan_mode`` 1, ``scan_en`` 0) on its own. ``make scan-shift`` simulates a shift through every chain of the final
+netlist. The chain lengths are written to ``build/flow/reports/scan_chains.txt``, and the order of the flops is given
+by the netlist alone.
+
+Memory BIST
+~~~~~~~~~~~
+
+The memory BIST runs March C- at speed on all 15 SRAMs and is driven through the test access port (4-bit instruction
+register, ``IDCODE`` 0x0C10D001 after reset).
+
+=============  ====  ==========================================================================
+Instruction    Code  Data register
+=============  ====  ==========================================================================
+``IDCODE``     0001  32 bits, selected after reset
+``BIST_CTRL``  0010  1 bit, the BIST start level
+``BIST_STAT``  0011  16 bits, bit 0 done, bits 15:1 the fail flag of each SRAM
+``BYPASS``     1111  1 bit, also selected by every other code
+=============  ====  ==========================================================================
+
+A run goes as follows:
+
+1. Release ``rst_n`` and ``trst_n``, and hold ``scan_mode`` and ``scan_en`` at 0.
+2. Write 1 to ``BIST_CTRL``. The start level crosses to ``clk``, and a run starts on its rising edge only if the level
+   has been low since the last ``rst_n``.
+3. The stream ports close on the ``clk`` edge E that takes the start. The 10,240 memory operations fall on edges
+   E + 3 to E + 10,242, and done rises on edge E + 10,245, about 89.1 us after E.
+4. Poll ``BIST_STAT`` until bit 0 is 1, then read the fail flags. They read 0 while done is low. Bits 1 to 10 are
+   banks 0 to 9, bits 11 to 13 flag memories 0 to 2, bit 14 the mask memory and bit 15 the parent table.
+5. Write 0 to ``BIST_CTRL``, poll until done reads 0, and assert ``rst_n``.
+
+From edge E until the next ``rst_n``, ``s_axis_tready`` and both output valids stay low, because the SRAMs then hold
+test patterns. This also holds after a run is stopped by clearing the start level, and after an abort by ``trst_n``,
+which leaves the SRAM contents undefined. Step 5 is needed after every run.
+
+Tapeout checklist
+-----------------
+
+The figures below come from the closing run on the final layout.
+
+============================================  ======================  ======================================  ========
+Item                                          Limit                   Measured                                Run
+============================================  ======================  ======================================  ========
+============================================  ======================  ======================================  ========
+
+Open items
+----------
+
+* The GDS does not leave TopMetal2 free, although TopMetal2 is the chip's (customer's requirements, Floorplan).
+  ``flow/fill.py`` fills TopMetal2 over the whole outline except a 100 um band at mid-height, and the ``gds`` check
+  fails a layout without that fill. The fill is there for the kit's TopMetal2 density minimum (TM2.c), which the
+  unfilled layout failed in run gds-1 and which the fill met there at 44.1% of the die. The LEF has no TopMetal2
+  obstruction, and the ``lef`` check fails one, so a chip router sees TopMetal2 open over fill that it cannot
+  cross. Either the LEF gets TopMetal2 obstructions outside the band, or the fill leaves TopMetal2 to the chip and
+  its density is met at chip level. The band's width of 100 um is assumed, since the chip sets its straps.
+* No scan chain description (chain order, scan-in and scan-out pairs) is among the views, so chip-level ATPG has to
+  take the chains from the netlist.

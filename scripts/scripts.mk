@@ -1,4 +1,4 @@
-.PHONY: scan-shift xcheck own-checks
+.PHONY: scan-shift xcheck own-checks bist-final bist-final-selftest
 
 # scan shift through every chain of a gate-level netlist or database, the routed netlist unless NETLIST is given
 scan-shift:
@@ -7,6 +7,14 @@ scan-shift:
 # no output unknown after reset, on the RTL or, with NETLIST, on a gate-level netlist or database
 xcheck:
 	scripts/xcheck.sh $(NETLIST)
+
+# test=mbist and test=mbist_fault of the bench on the final netlist, or NETLIST, with the PDK's macro models in
+# Icarus; the selftest plants the fault list under test=mbist, which must then fail
+bist-final:
+	scripts/bist_final.sh $(or $(NETLIST),$(FLOW_BUILD)/results/6_final.v)
+
+bist-final-selftest:
+	scripts/bist_final.sh $(or $(NETLIST),$(FLOW_BUILD)/results/6_final.v) selftest
 
 # the project's own checks on the final layout, each run even when an earlier one fails; a summary line each
 FINAL_DB := build/flow/results/6_final.odb

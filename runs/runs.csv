@@ -55,3 +55,5 @@ rtl-1,rtl check along the flow,,,,,,,,databases of signoff-3's layout: rtl fails
 grt-13,global route and repair,-0.017,-0.0,0.050,0,not run,1037389,57.9,commit 6bb46d7 clean clone (closure freeze fc28640): placed -0.435; tree +0.108/+0.046; fresh route -0.059; after the second repair only the mask read into the linker misses
 grt-14,global route and repair (trial),-0.582,-3.5,0.012,0,not run,1040943,58.0,as grt-13 with M0 beside P0 and the output pins under the array's east end (uncommitted floorplan): worse at every route; not taken
 closing-1,closing run from an empty build folder,-0.207,,0.023,0,0,,,commit 14af4cc to route-antenna (same figures as grt-13) and e6223fc for eco finish gds: detailed route 0 violations; antenna 259 to 1 net; eco one round: func -1.930 to -0.207 and BIST -1.694 to -0.207 at slow; hold met; antenna 0; clock slow 2.266-2.851 skew 0.585; spares one group spread 86.2 um
+handoff-1,hand-off views,,,,,,,,closing-1 final database: make handoff 13 of 13 views read back; make handoff-selftest 13 of 13 damaged views caught
+bist-final-1,memory BIST with the PDK's macro models,,,,,,,,closing-1 final netlist: test=mbist 15 of 15 flags clear; test=mbist_fault flags exactly the planted u_bank6 u_flag1 u_flag2 u_mask u_parent; Icarus 835 s

@@ -184,7 +184,9 @@ for spec in specs:
                 pieces.merge()
                 narrow = pieces.width_check(um(smallest + margin)).polygons()
                 close = pieces.space_check(um(apart + margin)).polygons()
-                placed = pieces.not_interacting(narrow + close)
+                # the clipped pieces' edges fall on the 1 nm database grid, and the kit wants 5 nm (3.1 Offgrid in
+                # run signoff-5); rounding moves an edge by 2 nm at most, inside the 10 nm margin
+                placed = pieces.not_interacting(narrow + close).snapped(um(0.005), um(0.005))
                 top.shapes(fill_index).insert(placed)
                 boxes += placed.count()
                 fill_area += placed.area()
@@ -205,6 +207,7 @@ for spec in specs:
                 chosen = candidates.inside(allowed)
                 placed += chosen
                 allowed -= chosen.sized(pattern_space)
+            placed = placed.snapped(um(0.005), um(0.005))
             top.shapes(fill_index).insert(placed)
             boxes += placed.count()
             fill_area += placed.area()

@@ -40,12 +40,6 @@ model = ["tb/clu_memory_watch.sv", "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
-# inputs that the design never reads
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tdata[54]", "s_axis_tdata[55]", "s_axis_tdata[61]"]
-reason = "reserved in both the point word and the configuration packet, and ignored (interface document, Input stream)"
-
 # crossings
 [[crossing]]
 scheme = "reset"

@@ -148,3 +148,23 @@ The five failing setup paths at the slow corner are those the ECO's second round
 electrical checks that fail are read from the run's report once it ends.
 
 
+
+Sign-off run signoff-5, end, and the runs after it
+--------------------------------------------------
+
+The run ended at 17:41 with ``SIGNOFF FAIL noddy_clu (not signed off): 21 passed; failed: rtl, structure, antenna,
+slack, clocks; open: drc, electrical``. LVS (12 of 12), routing (6 of 6), gatesim (24 of 24), ir (2 of 2), mutants,
+goals (3 of 3, die area and throughput among them) and power passed. rtl, antenna and clocks failed only on stale
+pending rows (``nothing fails under the pending row``), as did the hold and shift-setup rows of slack. structure
+failed on the unread-input allowance of three reserved input bits, which the parser's port entries store and which
+are kept now that synthesis keeps every flop. drc failed on 3.1 Offgrid only, 16,055 fill shapes on Metal1 to Metal4
+whose clipped edges lay on the 1 nm grid, with density passing on every layer.
+
+After the pending rows were rewritten, the allowance removed and the fill rounded to 5 nm (commits 7766a4b and
+fd52cfd), ``signoff run --only structure,rtl,antenna`` gave 6 of 6, 7 of 7 and 1 of 1 (the rtl check now passes on
+the final netlist), and ``--only drc`` on the new GDS (run drc-6) gave 3 of 4 items, the fourth being the drc
+pending row, which nothing fails under and which is now removed. These are runs of parts, not a whole run: a whole
+``make signoff`` on the committed state has not been made.
+
+What fails on the closing layout: setup at the slow corner, -0.207 ns in the functional and BIST modes; slew on 8
+pins and capacitance on 24 outputs; the spare group spread. Each is a row in ``signoff/pending``.

@@ -57,3 +57,5 @@ grt-14,global route and repair (trial),-0.582,-3.5,0.012,0,not run,1040943,58.0,
 closing-1,closing run from an empty build folder,-0.207,,0.023,0,0,,,commit 14af4cc to route-antenna (same figures as grt-13) and e6223fc for eco finish gds: detailed route 0 violations; antenna 259 to 1 net; eco one round: func -1.930 to -0.207 and BIST -1.694 to -0.207 at slow; hold met; antenna 0; clock slow 2.266-2.851 skew 0.585; spares one group spread 86.2 um
 handoff-1,hand-off views,,,,,,,,closing-1 final database: make handoff 13 of 13 views read back; make handoff-selftest 13 of 13 damaged views caught
 bist-final-1,memory BIST with the PDK's macro models,,,,,,,,closing-1 final netlist: test=mbist 15 of 15 flags clear; test=mbist_fault flags exactly the planted u_bank6 u_flag1 u_flag2 u_mask u_parent; Icarus 835 s
+signoff-5,sign-off (whole run),-0.207,-1.028,0.023,0,,,,closing-1 layout at e6223fc: SIGNOFF FAIL 21 passed; slack -0.207 func and BIST slow; electrical 8 slew 24 cap; rtl antenna clocks failed only on stale pending rows; structure on a stale allowance; drc 3.1 Offgrid fill only; lvs routing gatesim ir mutants goals pass
+drc-6,drc on the refilled GDS,,,,,0,,,closing-1 final database with fill rounded to 5 nm (7766a4b): drc items pass; only the stale pending row failed and is removed (fd52cfd and after); structure 6/6 rtl 7/7 antenna 1/1 in the same configuration

@@ -20,7 +20,9 @@ routed layout is in runs/route-3.png.
 The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689). Figures marked closing-1
 come from a clean clone started with an empty build folder at commit 14af4cc, whose stages up to antenna repair ran
 at that commit and whose ECO stage ran at commit e6223fc; figures of the earlier layouts name their runs, which are
-recorded in `runs/` and listed in `runs/runs.csv`. The testbench figures are from commit 1c64c49.
+recorded in `runs/` and listed in `runs/runs.csv`. The whole sign-off run signoff-5 ran on that layout at commit
+e6223fc; drc-6 ran on the GDS refilled at commit 7766a4b, and the later runs of parts at commit fd52cfd. The
+testbench figures are from commit 1c64c49.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,7 +38,7 @@ recorded in `runs/` and listed in `runs/runs.csv`. The testbench figures are fro
 | Extracted timing before the ECO, slow corner | no violation | functional -1.930 ns on 6 endpoints, BIST -1.694 ns on 3; shift met; hold met but for 26 fast-corner endpoints in func (-0.001 ns) and 70 in shift (-0.049 ns) | closing-1 ECO round 1 |
 | Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
-| Whole sign-off run | SIGNOFF PASS | not yet run on the closing layout; the last whole run (signoff-3, layout of route-3 before the closure freeze) was stopped before drc | signoff-3 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 21 passed; slack -0.207 ns and electrical left, the rest failed only on stale pending rows, an allowance no longer needed, and off-grid fill (fixed, drc-6 clean) | signoff-5 |
 
 | ECO stage, one round, slow corner | no violation | setup func -1.930 to -0.207 ns, BIST -1.694 to -0.207 ns; hold met in every mode and corner; antenna nets 1 to 0; no router violation | closing-1 |
 | Setup / hold, every mode, extracted, slow / typical / fast | no violation | func and BIST slow -0.207 ns (5 paths in the report, the parser's entry clock-gate enables worst), typical +3.948, fast +5.751; shift +32.122 or more; hold +0.790, +0.484, +0.318 (func, BIST), shift +0.173, +0.102, +0.023 | signoff-5 (first part) |
@@ -54,14 +56,12 @@ database, and the hand-off scripts (`make handoff`, `make bist-final`). CI passe
 
 Open:
 
-- Sign-off on the closing layout: the whole run signoff-5 on the closing layout was still going when this README was
-  written. Of its first 20 checks, 15 pass (equiv, crossings, grid, parasitics, corners, constrained, sdc, power and
-  macros among them); slack fails at the slow corner by 0.207 ns on the parser's entry clock-gate copies and by
-  0.148 and 0.106 ns on two line-buffer paths; structure (6 of 7), antenna (1 of 2) and clocks (15 of 16) fail and
-  electrical is open (16 of 28), their failing items not yet read; drc, lvs, rtl, gatesim, ir, mutants, goals and
-  the record had not ended (runs/closing-1.rst).
-- `signoff/pending` still carries the rows of run signoff-3 (the layout of route-3, before the closure freeze). They
-  are rewritten from the closing layout's sign-off run, and each row that it passes goes.
+- Sign-off on the closing layout (signoff-5, whole run): SIGNOFF FAIL with 21 checks passing, LVS, routing, gatesim,
+  ir, equiv, crossings, mutants and goals among them. Later runs of parts on the committed configuration pass
+  structure, rtl and antenna, and drc on the GDS with the fill rounded to 5 nm (drc-6). What still fails, each a row
+  in `signoff/pending`: setup at the slow corner, -0.207 ns on 13 functional and 12 BIST endpoints (the parser's
+  entry clock-gate copies first); 8 slew and 24 capacitance misses; the spread of one spare group (own check). No
+  whole `make signoff` has run on the committed state since those fixes (runs/closing-1.rst).
 - The ECO stage repairs in one round only: a second round of repair on the rerouted database stopped with RSZ-0074
   (no global route to a pin, run closing-1), so what one round leaves is measured by a second round and left to the
   sign-off.
@@ -76,10 +76,10 @@ Open:
   than the bench budget (runs/mutants-2.rst).
 - Size: 40,066 logic cells at LANES 4, 25% over the requirements' estimate of 32,000 (the specification's size
   section gives the reasons).
-- Hand-off: `make handoff` and `make handoff-selftest` have not been run on a final database of the closure freeze;
-  the self-test passed 13 of 13 on route-3's database before the SPEF corner scaling was added. `make bist-final`
-  (the BIST on a gate-level netlist with the PDK's own macro models in Icarus) has no run record yet. No scan chain
-  description is among the views, and no mode times scan capture.
+- Hand-off: `make handoff` and `make handoff-selftest` pass 13 of 13 on the closing database (runs/handoff-1.rst),
+  and `make bist-final` passes on all 15 macros of the final netlist with the PDK's models (runs/bist-final-1.rst),
+  but the views come from a layout that is not signed off. No scan chain description is among the views, no mode
+  times scan capture, the checklist table of doc/integration.rst is empty, and there is no release.
 - The whole sign-off run signoff-4 on the layout of route-3 with the new limits was lost with its machine before its
   report was kept, and is not recorded.
 - The kit's 64x64 SRAM has 256 Metal1 pin shapes off the 5 nm grid (gds-1); the drc check takes the kit's memories

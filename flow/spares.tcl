@@ -56,30 +56,99 @@ set spare_bottom [expr {[to_micron [$core yMin]] + $spare_row_width}]
 set spare_right [expr {[to_micron [$core xMax]] - $spare_row_width}]
 set spare_top [expr {[to_micron [$core yMax]] - $spare_row_width}]
 
+# standard-cell rows: a group's short rows and its ties need rows under their whole footprint, or the legalizer
+# splits the group (group 127 of run closing-2 at placement: its point in the 15 um gap between two bank pairs, its
+# members legalized to y 712 and 867 um, 101.7 um from their centre, against the 50 um that the spare check allows)
+set spare_rows {}
+foreach row [$spare_block getRows] {
+  set box [$row getBBox]
+  lappend spare_rows [list [to_micron [$box xMin]] [to_micron [$box yMin]] [to_micron [$box xMax]] [to_micron [$box yMax]]]
+}
+set spare_row_height [to_micron [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]]
+
+proc spare_on_rows {x y} {
+  set x1 [expr {$x - $::spare_row_width / 2 - 15.0}]
+  set x2 [expr {$x + $::spare_row_width / 2 + 5.0}]
+  for {set band -1} {$band <= 4} {incr band} {
+    set band_y [expr {$y + ($band + 0.5) * $::spare_row_height}]
+    set covered 0
+    foreach box $::spare_rows {
+      lassign $box rx1 ry1 rx2 ry2
+      if {$band_y > $ry1 && $band_y < $ry2 && $rx1 <= $x1 && $rx2 >= $x2} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc spare_blocked {x y} {
   if {$x < $::spare_left || $x > $::spare_right || $y < $::spare_bottom || $y > $::spare_top} {
     return 1
   }
+  # the group's whole footprint, its ties to the west and up to five rows above its point, clear of every keep-out
+  set fx1 [expr {$x - $::spare_row_width / 2 - 15.0}]
+  set fx2 [expr {$x + $::spare_row_width / 2 + 5.0}]
+  set fy1 [expr {$y - $::spare_row_height}]
+  set fy2 [expr {$y + 5 * $::spare_row_height}]
   foreach box $::spare_keepouts {
     lassign $box x1 y1 x2 y2
-    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+    if {$fx2 > $x1 && $fx1 < $x2 && $fy2 > $y1 && $fy1 < $y2} {
       return 1
     }
   }
-  return 0
+  return [expr {![spare_on_rows $x $y]}]
 }
 
-# a point on a macro moves to the nearest free side of it; {} when every side is blocked
+# the nearest free point on rings of 5 um steps out to 60 um, nearest first; {} when there is none
+proc spare_search_point {x y} {
+  for {set ring 1} {$ring <= 12} {incr ring} {
+    set step [expr {5.0 * $ring}]
+    set best {}
+    set best_distance 1e9
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      for {set j -$ring} {$j <= $ring} {incr j} {
+        if {max(abs($i), abs($j)) != $ring} continue
+        set new_x [expr {$x + 5.0 * $i}]
+        set new_y [expr {$y + 5.0 * $j}]
+        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+        if {$distance < $best_distance && ![spare_blocked $new_x $new_y]} {
+          set best [list $new_x $new_y]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return {}
+}
+
+# a point whose group would touch a macro moves to the nearest free side of it, or else to the nearest free point
+# around it; {} when there is none
 proc spare_free_point {x y} {
   if {![spare_blocked $x $y]} {
     return [list $x $y]
   }
   set moves {}
+  set fx1 [expr {$x - $::spare_row_width / 2 - 15.0}]
+  set fx2 [expr {$x + $::spare_row_width / 2 + 5.0}]
+  set fy1 [expr {$y - $::spare_row_height}]
+  set fy2 [expr {$y + 5 * $::spare_row_height}]
   foreach box $::spare_keepouts {
     lassign $box x1 y1 x2 y2
-    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-      lappend moves [list [expr {$x - $x1 + 10}] [expr {$x1 - 10}] $y] [list [expr {$x2 - $x + 10}] [expr {$x2 + 10}] $y]
-      lappend moves [list [expr {$y - $y1 + 10}] $x [expr {$y1 - 10}]] [list [expr {$y2 - $y + 10}] $x [expr {$y2 + 10}]]
+    if {$fx2 > $x1 && $fx1 < $x2 && $fy2 > $y1 && $fy1 < $y2} {
+      set west [expr {$x1 - $::spare_row_width / 2 - 7.0}]
+      set east [expr {$x2 + $::spare_row_width / 2 + 17.0}]
+      set south [expr {$y1 - 5 * $::spare_row_height - 2.0}]
+      set north [expr {$y2 + $::spare_row_height + 2.0}]
+      lappend moves [list [expr {$x - $west}] $west $y] [list [expr {$east - $x}] $east $y]
+      lappend moves [list [expr {$y - $south}] $x $south] [list [expr {$north - $y}] $x $north]
     }
   }
   foreach move [lsort -real -index 0 $moves] {
@@ -88,7 +157,7 @@ proc spare_free_point {x y} {
       return [list $new_x $new_y]
     }
   }
-  return {}
+  return [spare_search_point $x $y]
 }
 
 # groups are kept in buckets of the reach, so a cell only looks at the nine around it
@@ -159,7 +228,8 @@ dict for {group point} $candidates {
 set lattice_groups [dict size $spare_groups]
 foreach cell [lsort -real -index 0 $uncovered] {
   if {[lindex [spare_nearest {*}$cell] 1] > $spare_reach} {
-    spare_add_group {*}$cell
+    set point [spare_free_point {*}$cell]
+    spare_add_group {*}[expr {$point ne "" ? $point : $cell}]
   }
 }
 

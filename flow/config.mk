@@ -66,8 +66,8 @@ export ANTENNA_ROUNDS := 0
 export ANTENNA_LATE_ROUNDS := 3
 
 # ECO on the routed database: rounds of repair and rerouting on extracted parasitics, and the misses, as check/mode
-# (setup/func, slew/bist), that it leaves alone; none. A second round of repair stopped with RSZ-0074 (no global
-# route to a pin) on the first round's rerouted database (run closing-1), so one round repairs and the next only
-# measures.
-export ECO_ROUNDS ?= 1
+# (setup/func, slew/bist), that it leaves alone; none. Two rounds repair and a third only measures. The second
+# round's repair stopped with RSZ-0074 (no global route to a pin) in run closing-1, when it estimated from global
+# routes; it now estimates from placement (flow/eco_session.tcl).
+export ECO_ROUNDS ?= 2
 export ECO_LISTED ?=

@@ -168,11 +168,18 @@ switch $step {
     }
     puts "FLOW 5_4_eco round $round $mode repair: $wanted"
 
-    # repair on the extracted parasitics; the nets that the repair touches get the global router's estimate.
+    # repair on the extracted parasitics; the nets that the repair touches get an estimate.
     # Decap and fill come out first so that the new cells find room, and go back after legalisation
+    # From the second round on, the repair estimates touched nets from placement: on the rerouted database of
+    # run closing-1 the repair's trees built from global routes stopped with RSZ-0074 (a route reaching fewer pins
+    # than its net has), which only the global-routing estimate builds
     remove_fillers
     global_route -start_incremental -allow_congestion
-    estimate_parasitics -global_routing
+    if {$round == 1} {
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
+    }
     foreach corner {slow typ fast} {
       read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
     }

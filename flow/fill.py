@@ -24,9 +24,9 @@ deck = os.path.join(need("PDK_ROOT"), "ihp-sg13g2/libs.tech/klayout/tech/drc/rul
 with open(deck) as channel:
     rule = json.load(channel)["drc_rules"]
 
-# The chip's TopMetal2 strap pair crosses the block at mid-height, so TopMetal2 fill keeps out of a band there.
-# The straps' width is set at chip level; 100 um leaves room for two straps and their spacing.
-strap_band = float(os.environ.get("FILL_TM2_BAND", "100"))
+# TopMetal2 is the chip's (customer's requirements, Floorplan; architecture, power grid: nothing of the block goes
+# on TopMetal2), so it gets no fill here: its density is the chip's to meet, with its strap pair and its own fill.
+# The kit's TopMetal2 density rule then fails on the block alone (run gds-1), and is a pending row.
 
 start = time.time()
 layout = db.Layout()
@@ -97,7 +97,7 @@ for number, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4
                                 (rule["MFil_a_w"], rule["MFil_a_w"], rule["MFil_space"])],
                       keep=[((number, 0), rule["MFil_c"]), ((26, 0), rule["MFil_d"]), ((number, 23), 0.0),
                             ((number, 24), 0.0), ((160, 0), 0.0)]))
-for number, name, prefix in ((126, "TopMetal1", "TM1Fil"), (134, "TopMetal2", "TM2Fil")):
+for number, name, prefix in ((126, "TopMetal1", "TM1Fil"),):
     specs.append(dict(name=name, fill=(number, 22), outlines=False,
                       patterns=[(rule[f"{prefix}_size_x"], rule[f"{prefix}_size_y"], rule[f"{prefix}_space"]),
                                 (rule[f"{prefix}_a"], rule[f"{prefix}_a"], rule[f"{prefix}_space"])],
@@ -118,9 +118,6 @@ for spec in specs:
     inset = space // 2
     die_box = die.to_itype(dbu)
     area = db.Region(die_box.enlarged(-inset, -inset))
-    if spec["name"] == "TopMetal2":
-        middle = (die_box.bottom + die_box.top) // 2
-        area -= db.Region(db.Box(die_box.left, middle - um(strap_band / 2), die_box.right, middle + um(strap_band / 2)))
     macro_outlines = db.Region([instance.bbox() for instance in macros])
     blocked_macros = db.Region()
     for instance in macros:

@@ -51,19 +51,22 @@ def drawn(layer, datatype):
     return index is not None and not top.bbox_per_layer(index).empty()
 
 
-# the block's metals drawn and filled; TopMetal2 carries fill only, its wiring is the chip's
+# the block's metals drawn and filled, and nothing on TopMetal2, which is the chip's (customer's requirements,
+# Floorplan): no wiring, fill, pin or label on any of its datatypes
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67),
-                    ("TopMetal1", 126), ("TopMetal2", 134)):
+                    ("TopMetal1", 126)):
     wiring = drawn(layer, 0)
     fill = drawn(layer, 22)
     print(f"{name:9} wiring {'yes' if wiring else 'no':3}  fill {'yes' if fill else 'no'}")
-    if name == "TopMetal2":
-        if wiring:
-            fail("TopMetal2 wiring in the block")
-    elif not wiring:
+    if not wiring:
         fail(f"nothing drawn on {name}")
     if not fill:
         fail(f"no fill on {name}")
+topmetal2 = [info.datatype for info in layout.layer_infos() if info.layer == 134
+             and not top.bbox_per_layer(layout.find_layer(info)).empty()]
+print(f"TopMetal2 datatypes with shapes: {topmetal2 or 'none'}")
+if topmetal2:
+    fail(f"shapes on TopMetal2 (datatypes {topmetal2}), which is the chip's")
 
 # the memories and the standard cells as the kit's full layouts, not empty abstracts
 for macro in macros:

@@ -20,6 +20,7 @@ checks = {
     "netlist": (f"{design}.v", "openroad", "flow/handoff_check_layout.tcl", {"CHECK_VIEW": "netlist"}),
     "netlist_pg": (f"{design}_pg.v", "openroad", "flow/handoff_check_layout.tcl", {"CHECK_VIEW": "netlist_pg"}),
     "gds": (f"{design}.gds", "klayout", "flow/handoff_check_gds.py", {}),
+    "scandef": (f"{design}.scandef", "python", "flow/handoff_check_scandef.py", {}),
 }
 for corner, name in corners.items():
     checks[f"liberty_{corner}"] = (f"{design}_{name}.lib", "sta", "flow/handoff_check_timing.tcl",

@@ -131,30 +131,29 @@ switch -- $view {
     }
     puts "$arcs budgeted ports have their arc from the clock"
 
-    # One arc against the full path at slow, with the mode's clock driver, load and late derates, which the model
-    # leaves out.
-    if {$corner eq "slow"} {
-      create_clock -name clk -period 8.696 [get_ports clk]
-      set_propagated_clock [get_clocks clk]
-      set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
-      set_load $arc_load [get_ports $arc_port]
-      set_output_delay 0 -clock clk [get_ports $arc_port]
-      set_timing_derate -late 1.05 -cell_delay
-      set_timing_derate -late 1.05 -net_delay
-      set tolerance 0.02
-      foreach line [split [string trim [read_text [file join $views checks arc.source]]] \n] {
-        lassign $line side full
-        set ends [find_timing_paths -${side}_to [get_ports $arc_port] -path_delay max -group_path_count 1]
-        if {![llength $ends]} {
-          fail "no $side path from clk to $arc_port"
-          continue
-        }
-        set model [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]
-        set error [expr {($model - $full) / $full}]
-        puts [format "arc clk to %s %s: model %.3f ns, full path %.3f ns, %+.1f%%" $arc_port $side $model $full [expr {100 * $error}]]
-        if {abs($error) > $tolerance} {
-          fail [format "the model's %s arc to %s is %+.1f%% off the full path" $side $arc_port [expr {100 * $error}]]
-        }
+    # One arc against the full path at this corner, with the mode's clock driver, load and late derates, which the
+    # model leaves out; a model written with another corner's delays misses it (the hand-off selftest plants the
+    # slow model under the fast name)
+    create_clock -name clk -period 8.696 [get_ports clk]
+    set_propagated_clock [get_clocks clk]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+    set_load $arc_load [get_ports $arc_port]
+    set_output_delay 0 -clock clk [get_ports $arc_port]
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -late 1.05 -net_delay
+    set tolerance 0.02
+    foreach line [split [string trim [read_text [file join $views checks arc_$corner.source]]] \n] {
+      lassign $line side full
+      set ends [find_timing_paths -${side}_to [get_ports $arc_port] -path_delay max -group_path_count 1]
+      if {![llength $ends]} {
+        fail "no $side path from clk to $arc_port"
+        continue
+      }
+      set model [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]
+      set error [expr {($model - $full) / $full}]
+      puts [format "arc clk to %s %s: model %.3f ns, full path %.3f ns, %+.1f%%" $arc_port $side $model $full [expr {100 * $error}]]
+      if {abs($error) > $tolerance} {
+        fail [format "the model's %s arc to %s is %+.1f%% off the full path" $side $arc_port [expr {100 * $error}]]
       }
     }
   }

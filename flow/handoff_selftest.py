@@ -59,15 +59,44 @@ def without_nets(check, count):
     return "\n*D_NET ".join(sections[:1] + sections[1 + count:])
 
 
+def with_topmetal2(check):
+    import tempfile
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(source_of(check))
+    top = layout.top_cell()
+    box = top.bbox()
+    top.shapes(layout.layer(134, 22)).insert(kdb.Box(box.left, box.bottom, box.left + 5000, box.bottom + 5000))
+    with tempfile.TemporaryDirectory() as scratch:
+        path = os.path.join(scratch, "damaged.gds")
+        layout.write(path)
+        with open(path, "rb") as channel:
+            return channel.read()
+
+
+def swapped_flops(check):
+    lines = text_of(check).splitlines(keepends=True)
+    members = [index for index, line in enumerate(lines) if "( IN SCD )" in line]
+    if len(members) < 12:
+        sys.exit(f"selftest: too few flops in {check}")
+    first, second = members[10], members[11]
+    lines[first], lines[second] = lines[second], lines[first]
+    return "".join(lines)
+
+
 # each check and the damage it must catch
 damages = [
     ("lef", "the second half cut off", lambda: truncate("lef")),
     ("netlist", "the second half cut off", lambda: truncate("netlist")),
     ("netlist_pg", "the VDD connections removed", lambda: text_of("netlist_pg").replace(".VDD(VDD),", "")),
     ("gds", "the second half cut off", lambda: truncate("gds")),
+    ("gds", "a 5 um TopMetal2 fill square added", lambda: with_topmetal2("gds")),
+    ("scandef", "two neighbouring flops of a chain swapped", lambda: swapped_flops("scandef")),
     ("liberty_slow", "the arcs of m_axis_pt_tvalid removed", lambda: without_arcs("liberty_slow", "m_axis_pt_tvalid")),
     ("liberty_typ", "the arcs of s_axis_tvalid removed", lambda: without_arcs("liberty_typ", "s_axis_tvalid")),
     ("liberty_fast", "the arcs of tdo removed", lambda: without_arcs("liberty_fast", "tdo")),
+    ("liberty_fast", "the slow corner's model under the fast name",
+     lambda: text_of("liberty_slow").replace(f"{design}_slow_1p08V_125C", f"{design}_fast_1p32V_m40C")),
     ("spef_slow", "the last 40% cut off", lambda: truncate("spef_slow", 0.6)),
     ("spef_typ", "the first 500 nets removed", lambda: without_nets("spef_typ", 500)),
     ("spef_fast", "the last 40% cut off", lambda: truncate("spef_fast", 0.6)),

@@ -32,27 +32,4 @@ puts $channel [join $notes \n]
 puts -nonewline $channel $body
 close $channel
 
-if {$mode ne "func"} {
-  puts "HANDOFF $mode sdc written"
-  exit
-}
-
-# timing models of the ports at each corner, from the functional mode
-dict for {corner names} $corners {
-  set cells [lindex $names 0]
-  write_timing_model -scene $corner -library_name ${design}_$cells -cell_name $design \
-    [file join $views ${design}_$cells.lib]
-}
-
-# the full path behind the compared arc
-set channel [open [file join $views checks arc.source] w]
-foreach side {rise fall} {
-  set ends [find_timing_paths -${side}_to [get_ports $arc_port] -path_delay max -scenes slow -group_path_count 1]
-  set path [[lindex $ends 0] path]
-  puts $channel [list $side [format %.4f [sta::time_sta_ui [$path arrival]]]]
-}
-close $channel
-sta::redirect_file_begin [file join $views checks arc.source.rpt]
-report_checks -to [get_ports $arc_port] -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap} -digits 3
-sta::redirect_file_end
-puts "HANDOFF func sdc and timing models written"
+puts "HANDOFF $mode sdc written"

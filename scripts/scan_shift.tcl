@@ -28,6 +28,7 @@ proc driver_of {net} {
 # each chain from its scan_out port back to a scan_in port, through buffers and inverters
 set failures 0
 set chained {}
+set orders [dict create]
 set lines {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -43,6 +44,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set first ""
   set reason ""
   set visited {}
+  set order {}
   while {1} {
     set inputs [lmap bterm [$net getBTerms] {
       expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]}
@@ -76,6 +78,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set last $name
       }
       set first $name
+      set order [linsert $order 0 [list [$inst getName] $pin]]
       incr length
       dict set chained [$inst getName] $chain
       set next [$inst findITerm SCD]
@@ -104,6 +107,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   puts "SCAN chain $chain: length $length, inverted $inverted, first $first, last $last"
   lappend lines "$chain $length $inverted"
+  dict set orders $chain $order
 }
 
 # a scan flop on no chain would never be shifted; counted only once every chain is whole
@@ -124,6 +128,31 @@ if {$unchained} {
 set channel [open $output w]
 puts $channel [join $lines \n]
 close $channel
+
+# the chain description for the hand-off, as a DEF SCANCHAINS section: each chain from its scan_in port to its
+# scan_out port, its flops in shift order with the pin that enters (SCD) and the one that leaves (Q or Q_N)
+if {[info exists ::env(SCANDEF_FILE)] && !$failures} {
+  set channel [open $::env(SCANDEF_FILE) w]
+  puts $channel "# scan chains of noddy_clu, traced from the netlist [file tail $netlist] by scripts/scan_shift.tcl"
+  puts $channel "# shift: scan_mode = 1 (every register clocked from tck, the reset from rst_n), scan_en = 1, one bit a rising edge of tck"
+  puts $channel "VERSION 5.8 ;"
+  puts $channel "DESIGN noddy_clu ;"
+  puts $channel "SCANCHAINS $chains ;"
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    puts $channel "  - chain$chain"
+    puts $channel "    + START PIN scan_in\[$chain\]"
+    puts -nonewline $channel "    + ORDERED"
+    foreach entry [dict get $orders $chain] {
+      lassign $entry name pin
+      puts -nonewline $channel "\n      $name ( IN SCD ) ( OUT $pin )"
+    }
+    puts $channel ""
+    puts $channel "    + STOP PIN scan_out\[$chain\] ;"
+  }
+  puts $channel "END SCANCHAINS"
+  puts $channel "END DESIGN"
+  close $channel
+}
 if {$failures} {
   puts "SCAN FAIL tracing: $failures faults"
   exit 1

@@ -30,11 +30,13 @@ Metal5          signal routing, horizontal supply straps of 2 um in VDD and VSS 
                 2 um stripes on a 16 um pitch across every SRAM
 TopMetal1       vertical supply straps of 10 um over the core height, VDD and VSS 4 um apart, a pair every 76.815 um.
                 These straps are the supply pins
-TopMetal2       no wiring, but density fill outside a 100 um band at mid-height (see Open items)
+TopMetal2       nothing: no wiring and no fill. TopMetal2 is the chip's (customer's requirements, Floorplan)
 ==============  ======================================================================================================
 
-Signals are routed on Metal2 to Metal5 only. Every metal from Metal1 to TopMetal2 also carries density fill in the
+Signals are routed on Metal2 to Metal5 only. Every metal from Metal1 to TopMetal1 also carries density fill in the
 GDS, kept half a fill spacing inside the outline, so chip-level fill beside the block must keep the other half.
+TopMetal2 carries no shape of the block, so its density over the block, like its wiring, is the chip's: the kit's
+TopMetal2 density minimum fails on the block alone (see Open items).
 
 Pins
 ~~~~
@@ -55,7 +57,8 @@ north  Metal2  ``clk`` and ``rst_n``, at the northeast corner                   
 The spans follow the floorplan. The input span runs from 53% of the die height to 20 um below the top, beside the
 parser. The output span lies between the mask memory and the parent table on the south edge, 15 um clear of each. The
 test span runs from 20 um east of the bank array to 100 um west of the flag memories, over the test access port. The
-reserved input bits ``s_axis_tdata[54]``, ``[55]`` and ``[61]`` are never read inside the block.
+reserved input bits ``s_axis_tdata[54]``, ``[55]`` and ``[61]`` are stored with the input word but no logic uses
+them.
 
 Supply
 ~~~~~~
@@ -81,9 +84,8 @@ Keep-outs
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, less each pin shape grown by its layer's spacing. The
 chip therefore routes nothing across the block below TopMetal2, and it reaches the signal pins from outside the edge
-and the straps only from above. The LEF leaves TopMetal2 open, but the fill in the GDS leaves only the band from y
-723.01 to 823.01 um free of TopMetal2 shapes. Until the open item is settled, the chip's strap pair, with its spacing
-to the fill, must lie inside that band, and no other chip wiring may cross the block on TopMetal2.
+and the straps only from above. The LEF leaves TopMetal2 open and the GDS has no TopMetal2 shape, so the chip's
+strap pair and any other chip wiring or fill may cross the block on TopMetal2.
 
 Views
 -----
@@ -104,7 +106,7 @@ pin with its edge, layer and shape, the supply straps, the unconnected ports and
    * - ``noddy_clu.gds``
      - the filled layout, with the kit's full SRAM and cell layouts
      - ``gds`` (KLayout): one top cell on the die outline, nothing outside it, wiring on Metal1 to TopMetal1, fill on
-       every metal, no TopMetal2 wiring, no empty SRAM cell, a label on every pin
+       every metal up to TopMetal1, no shape on TopMetal2, no empty SRAM cell, a label on every pin
    * - ``noddy_clu.lef``
      - abstract of class ``BLOCK``: signal pins, ``VDD`` and ``VSS`` as TopMetal1 straps, obstructions as above
      - ``lef`` (OpenROAD): size, class, every pin's layer, shape and edge, supply pins on TopMetal1 only, every layer
@@ -116,9 +118,11 @@ pin with its edge, layer and shape, the supply straps, the unconnected ports and
      - final netlist with ``VDD`` and ``VSS``
      - ``netlist_pg``: as above, and every supply pin on its net
    * - ``noddy_clu_slow_1p08V_125C.lib``, ``noddy_clu_typ_1p20V_25C.lib``, ``noddy_clu_fast_1p32V_m40C.lib``
-     - timing model of the ports from the ``func`` mode, one per corner
+     - timing model of the ports from the ``func`` mode, one per corner, each written in a session that holds that
+       corner alone (with several corners loaded a fast model can take the slow clock-to-output)
      - ``liberty_slow``, ``_typ``, ``_fast`` (OpenSTA): reads without a warning, links with every port, an arc from its
-       clock to every budgeted port, and at slow the ``clk`` to ``m_axis_pt_tvalid`` arc within 2% of the full path
+       clock to every budgeted port, and at its own corner the ``clk`` to ``m_axis_pt_tvalid`` arc within 2% of the
+       full path
    * - ``noddy_clu_typ.spef``, ``noddy_clu_slow.spef``, ``noddy_clu_fast.spef``
      - parasitics of one extraction with the kit's rules, at slow and fast with ``C_UNIT`` 1.12 and 0.88 pF
      - ``spef_slow``, ``_typ``, ``_fast`` (OpenSTA): reads without a warning, every driver with a load annotated
@@ -127,10 +131,17 @@ pin with its edge, layer and shape, the supply straps, the unconnected ports and
        arrival per corner as comments
      - ``sdc_func``, ``_bist``, ``_shift`` (OpenSTA): sources nothing, reads without a warning, and gives the same
        figures to the digit as the flow's constraints
+   * - ``noddy_clu.scandef``
+     - the eight scan chains as a DEF ``SCANCHAINS`` section, traced from the final netlist: each chain from
+       ``scan_in[N]`` to ``scan_out[N]``, its flops in shift order with the pin that enters (``SCD``) and the one that
+       leaves (``Q`` or ``Q_N``); shift with ``scan_mode`` 1 and ``scan_en`` 1, one bit a rising edge of ``tck``
+     - ``scandef`` (Python): eight chains between their own ports, every hop a wire of the hand-off netlist through
+       buffers, delay cells or inverters only, every scan flop on exactly one chain
 
 ``make handoff-check`` repeats the checks, or only those named in ``CHECKS`` (for example ``CHECKS="lef gds"``), and
 writes their logs to ``checks/``. ``make handoff-selftest`` damages a copy of each view (cut short, arcs, nets,
-connections or constraint lines removed) and passes only if every damaged copy fails its check.
+connections or constraint lines removed, a TopMetal2 square added, the slow model under the fast name, two flops of a
+chain swapped) and passes only if every damaged copy fails its check.
 
 The Liberty models come from the ``func`` mode alone, so the ``bist`` and ``shift`` modes must be timed at chip
 level on the netlist with the SPEF and the hand-off SDC. The fast model uses the cells at -40 C and the SRAMs at
@@ -255,20 +266,14 @@ Tapeout checklist
 
 The figures below come from the closing run on the final layout.
 
-============================================  ======================  ======================================  ========
-Item                                          Limit                   Measured                                Run
-============================================  ======================  ======================================  ========
-============================================  ======================  ======================================  ========
+.. checklist begin
+.. checklist end
 
 Open items
 ----------
 
-* The GDS does not leave TopMetal2 free, although TopMetal2 is the chip's (customer's requirements, Floorplan).
-  ``flow/fill.py`` fills TopMetal2 over the whole outline except a 100 um band at mid-height, and the ``gds`` check
-  fails a layout without that fill. The fill is there for the kit's TopMetal2 density minimum (TM2.c), which the
-  unfilled layout failed in run gds-1 and which the fill met there at 44.1% of the die. The LEF has no TopMetal2
-  obstruction, and the ``lef`` check fails one, so a chip router sees TopMetal2 open over fill that it cannot
-  cross. Either the LEF gets TopMetal2 obstructions outside the band, or the fill leaves TopMetal2 to the chip and
-  its density is met at chip level. The band's width of 100 um is assumed, since the chip sets its straps.
-* No scan chain description (chain order, scan-in and scan-out pairs) is among the views, so chip-level ATPG has to
-  take the chains from the netlist.
+* The kit's TopMetal2 density minimum (TM2.c) fails on the block alone, since the block leaves TopMetal2 empty: the
+  customer's requirements (Floorplan) give TopMetal2 to the chip, so its density over the block is met at chip level,
+  by the chip's strap pair and its own fill. The sign-off's density decks judge the block as if it were the chip, and
+  this item is a row in the pending list. Earlier layouts filled TopMetal2 outside a 100 um band (run gds-1 met the
+  minimum at 44.1% of the die that way), which took TopMetal2 from the chip.

@@ -8,7 +8,7 @@ ROADS := $(COMMON) flow/setup.tcl $(wildcard flow/sdc/*.sdc) /opt/signoff/sdc.tc
 KIT_VARS := PLATFORM_DIR SRAM_DIR MACROS DONT_USE FLOW_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 .PHONY: synth floorplan scan grid place-global place ci-flow check-floorplan paths image clock cts clock-report route-global-first route-global congestion \
-  route-detail route-antenna eco finish gds final picture floorplan-picture signoff
+  route-detail route-antenna eco electrical finish gds final picture floorplan-picture signoff
 
 synth:
 	@$(STAGE) synth $(RESULTS)/1_synth.v -files $(COMMON) flow/synth.tcl flow/sdc/func.sdc $(RTL_FILES) \
@@ -100,6 +100,15 @@ route-antenna: route-detail
 eco: route-antenna
 	@$(STAGE) eco $(RESULTS)/5_4_eco.odb -after route-antenna -files $(ROADS) flow/eco.tcl flow/eco_session.tcl flow/decap.tcl \
 	  -vars ECO_ROUNDS ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- tclsh flow/eco.tcl
+
+# slew and capacitance misses on extracted parasitics in every mode, each driver resized or buffered by its
+# extracted figures, routed by the ECO stage's route step and measured again; router violations or antenna nets
+# stop the flow here after 5_5_electrical.odb is written. Not yet in the chain to finish: it has run on one layout
+# only (runs/closing-2.rst), and finish still reads the ECO stage's database
+electrical: eco
+	@$(STAGE) electrical $(RESULTS)/5_5_electrical.odb -after eco -files $(ROADS) flow/electrical.tcl flow/electrical_session.tcl \
+	  flow/eco_session.tcl flow/decap.tcl \
+	  -vars ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- tclsh flow/electrical.tcl
 
 finish: eco
 	@$(STAGE) finish $(RESULTS)/6_final.odb -after eco -files $(ROADS) flow/finish.tcl \

@@ -2,10 +2,14 @@ include = "signoff/noddy_clu.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's results folder; -D results=... judges a second build folder
+[vars]
+results = "build/flow/results"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "$results/1_synth.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # modes
 [[mode]]

@@ -1,0 +1,248 @@
+# One session of the electrical ECO (flow/electrical.tcl). ELEC_STEP find: the slew and capacitance misses of one
+# mode on extracted parasitics, by driver. ELEC_STEP apply: each listed driver resized, or buffered where no size
+# serves, on the routed database, with the touched nets' wiring removed for the router.
+#
+# Why a stage of its own: the ECO stage's repair_design judges each net on its own wire estimate, which after
+# detailed routing can lie far under the extraction. In run closing-2 its shift session found 14 slew and 59
+# capacitance misses and inserted 3 buffers, calling 74 nets repaired, while the extracted timing still showed 25
+# slew and 57 capacitance misses; the drivers were buffers and gates of the smallest size under routed wires. Here the
+# extracted figures choose the size.
+source flow/lib.tcl
+set_thread_count $::env(FLOW_THREADS)
+set ::clock_tree_built 1
+set step $::env(ELEC_STEP)
+
+# each driver pin's worst need over the corners: the load capacitance against the limit and the slew against the
+# limit, from OpenSTA's checks on the extracted parasitics
+proc driver_needs {} {
+  set needs [dict create]
+  foreach corner {slow typ fast} {
+    foreach kind {max_slew max_capacitance} {
+      set text [sta::capture_report "report_check_types -scenes $corner -violators -$kind -format end -digits 4"]
+      foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> name limit value slack]} {
+          continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          puts "FLOW electrical: $name is a port, left"
+          continue
+        }
+        if {[get_property $pin direction] ne "output"} {
+          set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+          if {[llength $drivers] != 1} {
+            puts "FLOW electrical: $name has [llength $drivers] drivers, left"
+            continue
+          }
+          set pin [lindex $drivers 0]
+        }
+        set driver [get_full_name $pin]
+        set ratio [expr {$value / $limit}]
+        set key [expr {$kind eq "max_slew" ? "slew" : "cap"}]
+        set old [expr {[dict exists $needs $driver $key] ? [dict get $needs $driver $key] : 0.0}]
+        dict set needs $driver $key [expr {max($old, $ratio)}]
+        if {$key eq "cap"} {
+          set old_load [expr {[dict exists $needs $driver load] ? [dict get $needs $driver load] : 0.0}]
+          dict set needs $driver load [expr {max($old_load, $value)}]
+        }
+      }
+    }
+  }
+  return $needs
+}
+
+proc sta::capture_report {command} {
+  set file [file join $::env(FLOW_BUILD) logs electrical_capture.txt]
+  sta::redirect_file_begin $file
+  catch {uplevel #0 $command}
+  sta::redirect_file_end
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# the smallest output max_capacitance of each cell in the slow Liberty (the kit's figures are the same at every
+# corner); OpenSTA has no property for it
+proc cell_cap_limits {} {
+  set channel [open $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set text [read $channel]
+  close $channel
+  set limits [dict create]
+  set name ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+      set name $cell
+    } elseif {$name ne "" && [regexp {max_capacitance\s*:\s*([\d.]+)} $line -> value]} {
+      if {![dict exists $limits $name] || $value < [dict get $limits $name]} {
+        dict set limits $name $value
+      }
+    }
+  }
+  return $limits
+}
+
+# the sizes of a family with their capacitance limit
+proc family_sizes {family} {
+  set sizes {}
+  dict for {name limit} $::cap_limits {
+    if {[regexp "^sg13g2_${family}_(\\d+)\$" $name -> size]} {
+      dict set sizes $size $limit
+    }
+  }
+  return $sizes
+}
+
+# each signal net's pins with their cell, master, place and orientation (as in the ECO stage)
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+switch $step {
+  find {
+    set mode $::env(ELEC_MODE)
+    define_corners slow typ fast
+    read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner typ $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach macro $::env(MACROS) {
+      read_liberty -corner slow [macro_view $macro lib slow_1p08V_125C]
+      read_liberty -corner typ [macro_view $macro lib typ_1p20V_25C]
+      read_liberty -corner fast [macro_view $macro lib fast_1p32V_m55C]
+    }
+    read_db $::env(ELEC_DB)
+    foreach corner {slow typ fast} {
+      read_spef -corner $corner $::env(ELEC_SPEF)_$corner.spef
+    }
+    read_constraints flow/sdc/$mode.sdc
+    design_settings
+    foreach corner {slow typ fast} {
+      read_spef -corner $corner $::env(ELEC_SPEF)_$corner.spef
+    }
+    set needs [driver_needs]
+    set channel [open $::env(ELEC_LIST) w]
+    dict for {driver need} $needs {
+      puts $channel [list $driver $need]
+    }
+    close $channel
+    puts "FLOW electrical $mode: [dict size $needs] drivers with a slew or capacitance miss"
+  }
+
+  apply {
+    source flow/setup.tcl
+    read_db $::env(ELEC_DB)
+    read_constraints flow/sdc/func.sdc
+    design_settings
+    set block [ord::get_db_block]
+    unset_dont_use [get_lib_cells */sg13g2_sdfrbp*_2]
+    set ::cap_limits [cell_cap_limits]
+
+    # the drivers of every mode, each with its worst need
+    set needs [dict create]
+    foreach path $::env(ELEC_LISTS) {
+      set channel [open $path]
+      foreach line [split [string trim [read $channel]] \n] {
+        if {$line eq ""} continue
+        lassign $line driver need
+        dict for {key value} $need {
+          set old [expr {[dict exists $needs $driver $key] ? [dict get $needs $driver $key] : 0.0}]
+          dict set needs $driver $key [expr {max($old, $value)}]
+        }
+      }
+      close $channel
+    }
+
+    remove_fillers
+    global_route -start_incremental -allow_congestion
+    set signatures [net_signatures $block]
+    set resized 0
+    set buffered 0
+    set left {}
+    set index 0
+    dict for {driver need} $needs {
+      set slew [expr {[dict exists $need slew] ? [dict get $need slew] : 0.0}]
+      set load [expr {[dict exists $need load] ? [dict get $need load] : 0.0}]
+      set pin [get_pins -quiet $driver]
+      if {$pin eq ""} {
+        lappend left "$driver (not found)"
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || [$inst isDoNotTouch] || [$net isDoNotTouch]} {
+        lappend left "$driver (dont_touch or unconnected)"
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      # a larger size of the same cell when one meets the load with a quarter to spare and is at least the slew
+      # ratio times larger with a quarter to spare; else a buffer at the driver that takes over every load
+      set choice ""
+      if {![[$inst getMaster] isBlock] && [regexp {^sg13g2_(\w+?)_(\d+)$} $master -> family size]} {
+        dict for {candidate limit} [lsort -stride 2 -integer -index 0 [family_sizes $family]] {
+          if {$candidate > $size && $limit >= 1.25 * $load && $candidate >= 1.25 * $slew * $size} {
+            set choice sg13g2_${family}_$candidate
+            break
+          }
+        }
+      }
+      if {$choice ne ""} {
+        replace_cell $inst_name $choice
+        incr resized
+        puts "FLOW electrical resize $inst_name $master -> $choice (slew ratio [format %.2f $slew], load [format %.3f $load] pF)"
+      } else {
+        set buffer [expr {$load > 0.9 ? "sg13g2_buf_16" : ($load > 0.45 ? "sg13g2_buf_8" : "sg13g2_buf_4")}]
+        # at the driver: a cell's centre, or a macro's pin
+        set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+        set location [list [to_micron [expr {([$box xMin] + [$box xMax]) / 2}]] [to_micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -net [$net getName] -buffer_cell $buffer -location $location \
+          -buffer_name eco_electrical_$index -net_name eco_electrical_${index}_net
+        incr buffered
+        puts "FLOW electrical buffer $driver ($master) with $buffer (slew ratio [format %.2f $slew], load [format %.3f $load] pF)"
+      }
+      incr index
+    }
+    detailed_placement
+    check_placement -verbose
+    source flow/decap.tcl
+    global_connect
+    check_supplies
+
+    # every net whose pins changed, moved or were resized loses its wiring, as in the ECO stage
+    set destroyed 0
+    dict for {name pins} [net_signatures $block] {
+      if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+    puts "FLOW electrical applied: [dict size $needs] drivers, $resized resized, $buffered buffered, [llength $left] left,\
+      $destroyed nets to route again"
+    foreach entry $left {
+      puts "FLOW electrical left: $entry"
+    }
+    write_db $::env(ELEC_OUT)
+  }
+}

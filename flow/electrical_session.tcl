@@ -1,5 +1,5 @@
 # One session of the electrical ECO (flow/electrical.tcl). ELEC_STEP find: the slew and capacitance misses of one
-# mode on extracted parasitics, by driver. ELEC_STEP apply: each listed driver resized, or buffered where no size
+# mode on extracted parasitics, and the slow drivers on its failing setup paths, by driver. ELEC_STEP apply: each listed driver resized, or buffered where no size
 # serves, on the routed database, with the touched nets' wiring removed for the router.
 #
 # Why a stage of its own: the ECO stage's repair_design judges each net on its own wire estimate, which after
@@ -47,6 +47,27 @@ proc driver_needs {} {
         }
       }
     }
+  }
+  return $needs
+}
+
+# drivers on the failing setup paths at the slow corner whose output slew exceeds 1 ns: the smallest gates under
+# routed wires (run closing-2: four such stages of 1.3 to 2.5 ns each on the worst path), sized or buffered by the
+# same rule as a slew miss, with the slew judged against 1 ns
+proc setup_needs {needs} {
+  set text [sta::capture_report "report_checks -path_delay max -scenes slow -slack_max 0 -group_path_count 50 \
+    -endpoint_path_count 1 -fields {slew cap} -format full -digits 4"]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> cap slew delay time name cell]} {
+      continue
+    }
+    if {$slew <= 1.0 || [string match RM_IHPSG13* $cell]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set old [expr {[dict exists $needs $name slew] ? [dict get $needs $name slew] : 0.0}]
+    dict set needs $name slew [expr {max($old, $slew / 1.0)}]
+    set old_load [expr {[dict exists $needs $name load] ? [dict get $needs $name load] : 0.0}]
+    dict set needs $name load [expr {max($old_load, $cap)}]
   }
   return $needs
 }
@@ -135,7 +156,7 @@ switch $step {
     foreach corner {slow typ fast} {
       read_spef -corner $corner $::env(ELEC_SPEF)_$corner.spef
     }
-    set needs [driver_needs]
+    set needs [setup_needs [driver_needs]]
     set channel [open $::env(ELEC_LIST) w]
     dict for {driver need} $needs {
       puts $channel [list $driver $need]

@@ -59,3 +59,5 @@ handoff-1,hand-off views,,,,,,,,closing-1 final database: make handoff 13 of 13 
 bist-final-1,memory BIST with the PDK's macro models,,,,,,,,closing-1 final netlist: test=mbist 15 of 15 flags clear; test=mbist_fault flags exactly the planted u_bank6 u_flag1 u_flag2 u_mask u_parent; Icarus 835 s
 signoff-5,sign-off (whole run),-0.207,-1.028,0.023,0,,,,closing-1 layout at e6223fc: SIGNOFF FAIL 21 passed; slack -0.207 func and BIST slow; electrical 8 slew 24 cap; rtl antenna clocks failed only on stale pending rows; structure on a stale allowance; drc 3.1 Offgrid fill only; lvs routing gatesim ir mutants goals pass
 drc-6,drc on the refilled GDS,,,,,0,,,closing-1 final database with fill rounded to 5 nm (7766a4b): drc items pass; only the stale pending row failed and is removed (fd52cfd and after); structure 6/6 rtl 7/7 antenna 1/1 in the same configuration
+closing-2,closing run from an empty build folder (new machine),-1.967,,0.052,0,0,1038390,58.0,flow inputs of 09d29e7: spares kept whole; eco two rounds (func -1.764 to -1.967 on 3 endpoints at slow; estimate to extraction gap); hold met; antenna 0; clock slow 2.270-2.811 skew 0.541; spares pass (worst spread 35.3 um); TopMetal2 unfilled
+handoff-2,hand-off views,,,,,,,,closing-2 final database: make handoff 14 of 14 views read back (scan chain description new; each corner's model in its own session; arcs within 1.0%); make handoff-selftest 16 of 16 damaged views caught

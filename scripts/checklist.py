@@ -86,7 +86,9 @@ for log, title in (("spares.log", "spare cells"), ("decap.log", "decap"), ("scan
     if not last:
         sys.exit(f"checklist: {log} is empty")
     failed_lines = [line for line in results if "FAIL" in line]
-    summary = "; ".join(line for line in results if not line.startswith("ok ")) or last[-1]
+    figures = [line for line in lines if line.startswith(("spares:", "reach:", "sites:", "decap:", "SCAN PASS", "FAIL"))
+               or re.match(r"^ok\s+every group", line)]
+    summary = "; ".join(figures) or last[-1]
     row(f"own: {title}", "fail" if failed_lines or "FAIL" in last[-1] else "pass",
         summary if len(summary) < 400 else summary[:400] + " ...")
 

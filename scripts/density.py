@@ -42,8 +42,9 @@ with open(os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tec
     rule = json.load(channel)["drc_rules"]
 bounds = {"Activ": ("AFil_g", "AFil_g1"), "GatPoly": ("GFil_g", None), "TopMetal1": ("TM1_c", "TM1_d"),
           "TopMetal2": ("TM2_c", "TM2_d")}
-for number in range(1, 6):
-    bounds[f"Metal{number}"] = (f"M{number}_j", f"M{number}_k")
+bounds["Metal1"] = ("M1_j", "M1_k")
+for number in range(2, 6):
+    bounds[f"Metal{number}"] = ("Mn_j", "Mn_k")
 
 
 def bound_text(name):

@@ -61,3 +61,5 @@ signoff-5,sign-off (whole run),-0.207,-1.028,0.023,0,,,,closing-1 layout at e622
 drc-6,drc on the refilled GDS,,,,,0,,,closing-1 final database with fill rounded to 5 nm (7766a4b): drc items pass; only the stale pending row failed and is removed (fd52cfd and after); structure 6/6 rtl 7/7 antenna 1/1 in the same configuration
 closing-2,closing run from an empty build folder (new machine),-1.967,,0.052,0,0,1038390,58.0,flow inputs of 09d29e7: spares kept whole; eco two rounds (func -1.764 to -1.967 on 3 endpoints at slow; estimate to extraction gap); hold met; antenna 0; clock slow 2.270-2.811 skew 0.541; spares pass (worst spread 35.3 um); TopMetal2 unfilled
 handoff-2,hand-off views,,,,,,,,closing-2 final database: make handoff 14 of 14 views read back (scan chain description new; each corner's model in its own session; arcs within 1.0%); make handoff-selftest 16 of 16 damaged views caught
+signoff-6,sign-off (whole run),-1.967,-2.205,0.052,0,,,,closing-2 layout at 28b97bd configuration: SIGNOFF OPEN 26 passed; open slack (-1.967 func and BIST slow on 3 endpoints) electrical (23 slew 32 cap at slow) drc TM2.c only; lvs routing antenna gatesim ir equiv rtl mutants goals pass
+electrical-1,electrical ECO stage by hand on a copy of closing-2,0.108,,0.052,,0,,,43 drivers: 24 resized 19 buffered; routed 0 violations 0 antenna; flow's own timing: setup +0.108 at slow every mode; slew 0; cap 3; not judged by sign-off; no GDS

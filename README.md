@@ -6,45 +6,44 @@ core points are joined by union-find four columns behind the counting pass, and 
 cluster label. Cluster records and configuration read-back leave on a 32-bit stream. The block is one flat level,
 `noddy_clu`, on IHP SG13G2 at 115 MHz, with 15 SRAM macros and four distance lanes.
 
-![floorplan of run closing-1](runs/floorplan-closing-1.png)
+![floorplan of run closing-2](runs/floorplan-closing-2.png)
 
-The picture is the floorplan of the closing run closing-1 (commit 14af4cc for every stage up to antenna repair),
-with the supply grid hidden: the ten line-buffer banks B0 to B9 as five facing pairs on the west, with their own
-cells fenced into the channels between them, the flag memories F0 to F2 on the east edge below the clock corner, the
-mask memory M0 and the parent table P0 on the south edge, and the standard cells coloured by unit. Its global-route
-congestion picture is runs/grt-13.png (grt-13 and closing-1 give the same figures stage by stage), and the earlier
-routed layout is in runs/route-3.png.
+The picture is the floorplan of the closing run closing-2 (flow inputs of commit 09d29e7), with the supply grid
+hidden: the ten line-buffer banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the
+channels between them, the flag memories F0 to F2 on the east edge below the clock corner, the mask memory M0 and the
+parent table P0 on the south edge, and the standard cells coloured by unit. The earlier layouts' pictures are in
+`runs/` (runs/floorplan-closing-1.png, runs/grt-13.png, runs/route-3.png).
 
 ## Where the figures come from
 
-The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689). Figures marked closing-1
-come from a clean clone started with an empty build folder at commit 14af4cc, whose stages up to antenna repair ran
-at that commit and whose ECO stage ran at commit e6223fc; figures of the earlier layouts name their runs, which are
-recorded in `runs/` and listed in `runs/runs.csv`. The whole sign-off run signoff-5 ran on that layout at commit
-e6223fc; drc-6 ran on the GDS refilled at commit 7766a4b, and the later runs of parts at commit fd52cfd. The
-testbench figures are from commit 1c64c49.
+The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689). Figures marked closing-2
+come from `make final` started with an empty build folder on a new machine, whose flow inputs are those of commit
+09d29e7 (runs/closing-2.rst). The whole sign-off run signoff-6 ran on that layout with the configuration of commit
+28b97bd (runs/signoff-6.rst); the flow chains the electrical ECO stage only from the commit after c1acaa4, so no
+figure of signoff-6 comes from a layout with it, and the own checks, hand-off views (handoff-2) and layer densities on the same layout.
+The testbench figures are from commit 1c64c49. Figures of earlier layouts name their runs, listed in `runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, dense scene (`cycles_per_kpoint`) | 11,000 or less | 7,477 | bench `test=workload` |
 | Linker budget, dense scene | 8,000 or less | 7,477 (the block's pace) | bench `test=workload` |
 | Logic cells, buffers and ties aside (requirements' estimate 32,000) | LANES nearest 32,000 | 40,066 at LANES 4, the fewest that meet the throughput (38,854 at the first freeze) | synthesis of fc28640 |
-| Die area | 3,562,000 to 3,563,500 um2 | 2,304.48 x 1,546.02 um, 3,562,772 um2 | closing-1 floorplan |
-| Utilization | 52% at the start | 52.5% after scan, 54.6% placed, 57.7% after the tree, 57.9% routed | closing-1 |
-| Placed setup, slow corner, ideal clock | within 5% of the period (-0.435 ns) | -0.435 ns at three digits, so the margin to the bound is not resolved (the BIST start synchronizer into the linker's list count, repaired before the tree) | closing-1 |
-| Setup / hold after the tree and repair | no violation | +0.108 ns / +0.046 ns | closing-1 |
-| Global route, overflow and setup / hold after repair | none | 0 gcells; -0.017 ns (mask read into the linker) / +0.050 ns | closing-1 (as grt-13) |
-| Detailed route | no violation | 0 violations; 259 antenna nets, 1 after three antenna rounds | closing-1 |
-| Extracted timing before the ECO, slow corner | no violation | functional -1.930 ns on 6 endpoints, BIST -1.694 ns on 3; shift met; hold met but for 26 fast-corner endpoints in func (-0.001 ns) and 70 in shift (-0.049 ns) | closing-1 ECO round 1 |
+| Die area | 3,562,000 to 3,563,500 um2 | 2,304.48 x 1,546.02 um, 3,562,772 um2 | closing-2 floorplan |
+| Utilization | 52% at the start | 52.5% after scan, 54.6% placed, 57.8% after the tree, 58.0% routed | closing-2 |
+| Placed setup, slow corner, ideal clock | within 5% of the period (-0.435 ns) | -0.435 ns at three digits, so the margin to the bound is not resolved | closing-2 |
+| Setup / hold after the tree and repair | no violation | +0.114 ns / +0.044 ns | closing-2 |
+| Global route, overflow and setup / hold after repair | none | 0 gcells; -0.116 ns / +0.030 ns | closing-2 |
+| Detailed route | no violation | 0 violations; 286 antenna nets, 0 after three antenna rounds | closing-2 |
+| ECO stage, two rounds, slow corner | no violation | setup func -1.764 to -1.967 ns on 3 endpoints (each round's repair reached -0.3 and -0.2 ns on its estimate, the next extraction -1.7 and -2.0); hold met in every mode and corner; 23 slew and 32 capacitance misses left; antenna 0; router 0 | closing-2 |
+| Setup / hold, every mode, extracted, slow / typical / fast | no violation | func and BIST slow -1.967 ns on 3 endpoints (``u_line_buffer.below_intensity_q[4]``, then ``g_point[0].word_q[36]`` -0.179 and ``word_q[32]`` -0.059), typical +1.770, fast +2.507; shift +5.468, +4.840, +4.491; hold +0.216, +0.119, +0.052 (func, BIST), shift +0.182, +0.110, +0.052 | signoff-6 |
+| Slew / capacitance | no miss | 24 slew and 33 capacitance misses at slow, 10 and 2 capacitance at typical and fast, every mode (worst ``_80161_/A2`` 2.921 against 2.507 ns; ``place18455/X`` 397.3 against 300 fF) | signoff-6 |
+| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.270 to 2.811 ns, skew 0.541 ns; fast 0.975 to 1.305 ns, skew 0.330 ns | closing-2 own checks |
+| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.76%, farthest cell 136.9 um, worst spread 35.3 um (pass) | closing-2 own checks |
+| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | closing-2 own checks |
 | Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 21 passed; slack -0.207 ns and electrical left, the rest failed only on stale pending rows, an allowance no longer needed, and off-grid fill (fixed, drc-6 clean) | signoff-5 |
-
-| ECO stage, one round, slow corner | no violation | setup func -1.930 to -0.207 ns, BIST -1.694 to -0.207 ns; hold met in every mode and corner; antenna nets 1 to 0; no router violation | closing-1 |
-| Setup / hold, every mode, extracted, slow / typical / fast | no violation | func and BIST slow -0.207 ns (5 paths in the report, the parser's entry clock-gate enables worst), typical +3.948, fast +5.751; shift +32.122 or more; hold +0.790, +0.484, +0.318 (func, BIST), shift +0.173, +0.102, +0.023 | signoff-5 (first part) |
-| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.266 to 2.851 ns, skew 0.585 ns; fast 0.972 to 1.335 ns, skew 0.363 ns | closing-1 own checks |
-| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre | 0 cells beyond 150 um; one group spread 86.2 um (fail) | closing-1 own checks |
-| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | pass; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles | closing-1 own checks |
+| Hand-off views | each read back by its tool, each check failing on a damaged view | 14 of 14 read back; 16 of 16 damaged views caught | handoff-2 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed (LVS, routing, antenna, gatesim 24/24, ir, equiv, rtl, crossings, mutants, clocks, sdc, constrained, power and goals among them), 5 not applicable; open, each on the pending list: slack (setup at slow, func and BIST), electrical, and drc on TM2.c alone | signoff-6 |
 
 ## Status
 
@@ -52,22 +51,31 @@ Closed: the specification, interface and design-review documents, the reference 
 at full size (frozen at fc28640 with the reasons in the specification's section on the freeze), the self-checking
 testbench (16 runs in `make bench`, each against the model) with coverage and mutants over their bars, the
 constraints of the three modes, the flow from synthesis to a filled GDS with a scripted ECO stage on the routed
-database, and the hand-off scripts (`make handoff`, `make bist-final`). CI passes on a clean clone.
+database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the memory BIST
+on the final netlist with the PDK's models (`make bist-final`, run bist-final-1 on closing-1's netlist), and the own
+checks, which all pass on closing-2. CI passes on a clean clone.
 
-Open:
+The block is not signed off. Open, each with its figure and cause:
 
-- Sign-off on the closing layout (signoff-5, whole run): SIGNOFF FAIL with 21 checks passing, LVS, routing, gatesim,
-  ir, equiv, crossings, mutants and goals among them. Later runs of parts on the committed configuration pass
-  structure, rtl and antenna, and drc on the GDS with the fill rounded to 5 nm (drc-6). What still fails, each a row
-  in `signoff/pending`: setup at the slow corner, -0.207 ns on 13 functional and 12 BIST endpoints (the parser's
-  entry clock-gate copies first); 8 slew and 24 capacitance misses; the spread of one spare group (own check). No
-  whole `make signoff` has run on the committed state since those fixes (runs/closing-1.rst).
-- The ECO stage repairs in one round only: a second round of repair on the rerouted database stopped with RSZ-0074
-  (no global route to a pin, run closing-1), so what one round leaves is measured by a second round and left to the
-  sign-off.
-- TopMetal2 is not left free to the chip: `flow/fill.py` fills it outside a 100 um band at mid-height for the kit's
-  TopMetal2 density minimum (run gds-1), while the LEF abstract shows TopMetal2 open (doc/integration.rst, Open
-  items).
+- Setup at the slow corner, func and BIST: -1.967 ns on 3 endpoints (signoff-6). The worst path runs from
+  `u_line_buffer.fetch_bank_q[0]` through four of the smallest gates (a22oi_1, nand3_1, a221oi_1, nand4_1), each
+  driving 0.07 to 0.14 pF of routed wire at 1.5 to 2.4 ns of slew, into `below_intensity_q[4]`. The ECO's repair
+  judges nets on a wire estimate that lies 2.2 to 6.7 times under the extraction on such nets, so each round reaches
+  about -0.2 ns on its estimate and the next extraction reads -1.7 to -2.0 ns again (runs/closing-2.rst). closing-1
+  had -0.207 ns on a different placement of the same logic. A row in `signoff/pending`.
+- Electrical: 24 slew and 33 capacitance misses at slow, 10 and 2 capacitance misses at typical and fast, in every
+  mode (signoff-6), for the same reason: repair_design judges them met on its estimate. A row in `signoff/pending`.
+  The electrical ECO stage (`make electrical`, flow/electrical.tcl) sizes or buffers each such driver, and the
+  slow drivers of the failing setup paths, by the extracted figures. Run once by hand on a copy of closing-2's
+  build (runs/closing-2.rst), it took setup at slow from -1.967 to +0.108 ns in func and BIST, slew misses from 23 to
+  0 and capacitance misses from 32 to 3, with hold met and no router violation or antenna net, by its own extraction
+  and timing. It is now chained before `finish` (commit after c1acaa4), but no sign-off run has judged a layout
+  built with it, so the figures above and the pending rows are still signoff-6's.
+- TopMetal2 density: the block leaves TopMetal2 empty, since the customer's requirements (Floorplan) give it to the
+  chip, so the kit's global TopMetal2 minimum (TM2.c, 25%) fails on the block alone (0.00%). A pending row, as a
+  limit that misstates the requirements for this layer; the chip meets it with its straps and fill.
+- No release: `signoff run --release` has not run and there is no v1.0 tag. The checklist in doc/integration.rst
+  is generated from signoff-6, which is not signed off.
 - Testbench probes that the bench does not catch: the BIST command copies' stage removed, or commands that skip the
   copies (a compare read one cycle late is hidden by the solid data background); a select without its copy, and
   copies without reset, which change nothing observable; the check0 stage out of the done count, with no effect; a
@@ -76,12 +84,8 @@ Open:
   than the bench budget (runs/mutants-2.rst).
 - Size: 40,066 logic cells at LANES 4, 25% over the requirements' estimate of 32,000 (the specification's size
   section gives the reasons).
-- Hand-off: `make handoff` and `make handoff-selftest` pass 13 of 13 on the closing database (runs/handoff-1.rst),
-  and `make bist-final` passes on all 15 macros of the final netlist with the PDK's models (runs/bist-final-1.rst),
-  but the views come from a layout that is not signed off. No scan chain description is among the views, no mode
-  times scan capture, the checklist table of doc/integration.rst is empty, and there is no release.
-- The whole sign-off run signoff-4 on the layout of route-3 with the new limits was lost with its machine before its
-  report was kept, and is not recorded.
+- No mode times scan capture (scan_mode 1, scan_en 0).
+- The whole sign-off run signoff-4 on the layout of route-3 was lost with its machine before its report was kept.
 - The kit's 64x64 SRAM has 256 Metal1 pin shapes off the 5 nm grid (gds-1); the drc check takes the kit's memories
   as black boxes.
 
@@ -101,11 +105,13 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `make route-global` | the clock tree, hold and setup repair, the first global route with a repair on its parasitics (`route-global-first`), then a fresh global route with a second repair, a session each |
 | `make picture` | a small picture of the routed layout before fill (`flow/picture.py`) |
 | `make floorplan-picture [FLOORPLAN_DB=...]` | the floorplan of the final database, or of any placed one: macros named, standard cells coloured by unit, no routing (`build/flow/reports/floorplan.png`) |
-| `make gds` | detailed routing with decap and antenna rounds, the ECO stage on extracted parasitics in every mode (`flow/eco.tcl`), the final database, netlist and DEF, and the filled GDS |
+| `make gds` | detailed routing with decap and antenna rounds, the ECO stage on extracted parasitics in every mode (`flow/eco.tcl`), the electrical ECO stage (`flow/electrical.tcl`), the final database, netlist and DEF, and the filled GDS |
 | `make handoff` / `make handoff-selftest` | the integrator's views from the final database, each read back by its tool / each view damaged, and its check expected to fail (doc/integration.rst) |
 | `make bist-final [NETLIST=...]` | test=mbist and test=mbist_fault on the final netlist with the PDK's own macro models in Icarus |
 | `make signoff` | the whole flow, then `signoff run signoff/noddy_clu.toml` on its results |
 | `make own-checks` | the project's own checks on the final layout |
+| `make electrical` | the electrical ECO stage on the ECO stage's database (part of `make gds`) |
+| `python3 scripts/checklist.py REPORT OWN_LOGS RUN doc/integration.rst` | the checklist table of doc/integration.rst from a sign-off report and the own-check logs (with `scripts/density.py GDS` for the layer densities) |
 | `make scan-shift NETLIST=...` / `make xcheck [NETLIST=...]` | the scan shift through every chain / the four-state reset check |
 | `make paths` | the failing paths of the placed design, by unit |
 | `make model-check` | regenerates the test cases and compares them with the committed ones |

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_stage 5_4_eco.odb
+read_stage 5_5_electrical.odb
 set block [ord::get_db_block]
 
 # the rest of the empty sites; decap went in before routing

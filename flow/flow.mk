@@ -103,15 +103,15 @@ eco: route-antenna
 
 # slew and capacitance misses on extracted parasitics in every mode, each driver resized or buffered by its
 # extracted figures, routed by the ECO stage's route step and measured again; router violations or antenna nets
-# stop the flow here after 5_5_electrical.odb is written. Not yet in the chain to finish: it has run on one layout
-# only (runs/closing-2.rst), and finish still reads the ECO stage's database
+# stop the flow here after 5_5_electrical.odb is written. Run once by hand on closing-2's ECO database (runs/closing-2.rst:
+# setup -1.967 to +0.108 ns at slow, slew misses 23 to 0, capacitance 32 to 3, hold met), then chained before finish
 electrical: eco
 	@$(STAGE) electrical $(RESULTS)/5_5_electrical.odb -after eco -files $(ROADS) flow/electrical.tcl flow/electrical_session.tcl \
 	  flow/eco_session.tcl flow/decap.tcl \
 	  -vars ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- tclsh flow/electrical.tcl
 
-finish: eco
-	@$(STAGE) finish $(RESULTS)/6_final.odb -after eco -files $(ROADS) flow/finish.tcl \
+finish: electrical
+	@$(STAGE) finish $(RESULTS)/6_final.odb -after electrical -files $(ROADS) flow/finish.tcl \
 	  -vars $(KIT_VARS) -- $(OPENROAD) flow/finish.tcl
 
 # the layout: cells and macros streamed from the final DEF, then density fill

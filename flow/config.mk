@@ -71,3 +71,8 @@ export ANTENNA_LATE_ROUNDS := 3
 # routes; it now estimates from placement (flow/eco_session.tcl).
 export ECO_ROUNDS ?= 2
 export ECO_LISTED ?=
+
+# electrical ECO: a driver is taken when its slew or load is over this share of the Liberty's limit, so that the
+# reroute after the changes does not push a near miss over (run electrical-1 left three capacitance misses at 1.01
+# to 1.07 times the limit, none of them listed before its reroute)
+export ELEC_NEAR ?= 0.9

@@ -34,7 +34,7 @@ foreach mode $modes {
   set list [report_file 5_5_electrical.$mode.drivers]
   session flow/electrical_session.tcl [list ELEC_STEP find ELEC_MODE $mode ELEC_DB $input ELEC_SPEF $spef ELEC_LIST $list]
   lappend lists $list
-  lappend summary "$mode: [llength [split [read_list $list] \n]] drivers with a miss before"
+  lappend summary "$mode: [llength [split [read_list $list] \n]] drivers over $::env(ELEC_NEAR) of a limit, or slow on a failing setup path, before"
 }
 
 # resized and buffered, then routed by the ECO stage's route step
@@ -66,7 +66,7 @@ if {[dict get $routed antennas]} {
   lappend failures "[dict get $routed antennas] antenna nets"
 }
 lappend summary "minutes [expr {([clock seconds] - $started) / 60}]"
-lappend summary [expr {[llength $failures] ? "FAILED: [join $failures {, }]" : "passed"}]
+lappend summary [expr {[llength $failures] ? "FAILED: [join $failures {, }]" : "routed clean (timing and electrical figures above are judged by the sign-off)"}]
 set channel [open [report_file 5_5_electrical.summary] w]
 foreach line $summary {
   puts "FLOW 5_5_electrical $line"

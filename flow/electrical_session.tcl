@@ -51,6 +51,61 @@ proc driver_needs {} {
   return $needs
 }
 
+# near misses are taken too: each master's capacitance limit and the design's slew limit are set to ELEC_NEAR
+# times the Liberty's, in this session only, so that a driver within that share of its limit is listed. Why: in the
+# first run of this stage (electrical-1) the reroute after the changes left three capacitance misses at 1.01 to 1.07
+# times the limit (a buffer, a line-buffer flop and a memory output), none of them listed before it; loads move by a
+# few percent when their nets are routed again.
+proc near_limits {near} {
+  set ::cap_limits [cell_cap_limits]
+  foreach macro $::env(MACROS) {
+    dict set ::cap_limits $macro [macro_cap_limit $macro]
+  }
+  # OpenSTA takes the least of the design's, the cell's and the Liberty pin's limit; a pin's own limit is not read,
+  # so the limit goes on each master
+  set masters 0
+  dict for {cell limit} $::cap_limits {
+    set insts [get_cells -quiet -hierarchical -filter "ref_name == $cell"]
+    if {[llength $insts]} {
+      sta::set_cell_capacitance_limit [[lindex $insts 0] cell] max [sta::capacitance_ui_sta [expr {$near * $limit}]]
+      incr masters
+    }
+  }
+  set slew [kit_default_max_transition]
+  set_max_transition [expr {$near * $slew}] [current_design]
+  puts "FLOW electrical: capacitance limits at $near of the Liberty's on $masters masters, slew limit\
+    [format %.4f [expr {$near * $slew}]] ns"
+}
+
+# the Liberty's output max_capacitance of a memory macro at the slow corner (one figure for every output bus)
+proc macro_cap_limit {macro} {
+  set channel [open [macro_view $macro lib slow_1p08V_125C]]
+  set text [read $channel]
+  close $channel
+  set limits [regexp -all -inline {max_capacitance\s*:\s*([\d.]+)} $text]
+  if {![llength $limits]} {
+    error "no max_capacitance in the slow Liberty of $macro"
+  }
+  set least ""
+  foreach {match value} $limits {
+    if {$least eq "" || $value < $least} {
+      set least $value
+    }
+  }
+  return $least
+}
+
+# the standard cells' default_max_transition at the slow corner (the sign-off's slew limit on cell pins)
+proc kit_default_max_transition {} {
+  set channel [open $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {default_max_transition\s*:\s*([\d.]+)} $text -> value]} {
+    error "no default_max_transition in the slow Liberty"
+  }
+  return $value
+}
+
 # drivers on the failing setup paths at the slow corner whose output slew exceeds 1 ns: the smallest gates under
 # routed wires (run closing-2: four such stages of 1.3 to 2.5 ns each on the worst path), sized or buffered by the
 # same rule as a slew miss, with the slew judged against 1 ns
@@ -156,6 +211,7 @@ switch $step {
     foreach corner {slow typ fast} {
       read_spef -corner $corner $::env(ELEC_SPEF)_$corner.spef
     }
+    near_limits $::env(ELEC_NEAR)
     set needs [setup_needs [driver_needs]]
     set channel [open $::env(ELEC_LIST) w]
     dict for {driver need} $needs {

@@ -108,7 +108,7 @@ eco: route-antenna
 electrical: eco
 	@$(STAGE) electrical $(RESULTS)/5_5_electrical.odb -after eco -files $(ROADS) flow/electrical.tcl flow/electrical_session.tcl \
 	  flow/eco_session.tcl flow/decap.tcl \
-	  -vars ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- tclsh flow/electrical.tcl
+	  -vars ELEC_NEAR ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- tclsh flow/electrical.tcl
 
 finish: electrical
 	@$(STAGE) finish $(RESULTS)/6_final.odb -after electrical -files $(ROADS) flow/finish.tcl \
@@ -134,6 +134,7 @@ floorplan-picture:
 	$(PYTHON_EXE) flow/units.py $(FLOW_BUILD)/reports/floorplan.units $(FLOW_BUILD)/reports/floorplan.png
 	rm $(FLOW_BUILD)/reports/floorplan.units
 
-# the whole sign-off on the final layout
+# the whole sign-off on the final layout, on a pinned number of cores, its figures written to runs/signoff.csv
+SIGNOFF_FLAGS ?= -j 8 --record
 signoff: final
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)

@@ -134,7 +134,8 @@ floorplan-picture:
 	$(PYTHON_EXE) flow/units.py $(FLOW_BUILD)/reports/floorplan.units $(FLOW_BUILD)/reports/floorplan.png
 	rm $(FLOW_BUILD)/reports/floorplan.units
 
-# the whole sign-off on the final layout, on a pinned number of cores, its figures written to runs/signoff.csv
+# the whole sign-off on the final layout, on a pinned number of cores, its figures written to runs/signoff.csv, then
+# the project's own checks on the same layout; either failing fails the target
 SIGNOFF_FLAGS ?= -j 8 --record
 signoff: final
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; exit $$status

@@ -30,4 +30,5 @@ own-checks:
 	CHECK_DB=$(FINAL_DB) FLOW_BUILD=build/flow openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > build/own/floorplan.log 2>&1 || status=1; tail -n 1 build/own/floorplan.log; \
 	scripts/scan_shift.sh build/flow/results/6_final.v > build/own/scan_shift.log 2>&1 || status=1; tail -n 2 build/own/scan_shift.log; \
 	scripts/xcheck.sh build/flow/results/6_final.v > build/own/xcheck.log 2>&1 || status=1; tail -n 2 build/own/xcheck.log; \
+	$(PYTHON_EXE) scripts/density.py build/flow/results/6_final.gds > build/own/density.log 2>&1 || status=1; tail -n 10 build/own/density.log; \
 	exit $$status

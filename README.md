@@ -108,8 +108,8 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `make gds` | detailed routing with decap and antenna rounds, the ECO stage on extracted parasitics in every mode (`flow/eco.tcl`), the electrical ECO stage (`flow/electrical.tcl`), the final database, netlist and DEF, and the filled GDS |
 | `make handoff` / `make handoff-selftest` | the integrator's views from the final database, each read back by its tool / each view damaged, and its check expected to fail (doc/integration.rst) |
 | `make bist-final [NETLIST=...]` | test=mbist and test=mbist_fault on the final netlist with the PDK's own macro models in Icarus |
-| `make signoff` | the whole flow, then `signoff run signoff/noddy_clu.toml` on its results |
-| `make own-checks` | the project's own checks on the final layout |
+| `make signoff` | the whole flow, then `signoff run signoff/noddy_clu.toml -j 8 --record` on its results and `make own-checks` on the same layout |
+| `make own-checks` | the project's own checks on the final layout: clock insertion and skew at slow and fast, spares, decap, floorplan, scan shift, four-state reset check, and the layer densities for the checklist |
 | `make electrical` | the electrical ECO stage on the ECO stage's database (part of `make gds`) |
 | `python3 scripts/checklist.py REPORT OWN_LOGS RUN doc/integration.rst` | the checklist table of doc/integration.rst from a sign-off report and the own-check logs (with `scripts/density.py GDS` for the layer densities) |
 | `make scan-shift NETLIST=...` / `make xcheck [NETLIST=...]` | the scan shift through every chain / the four-state reset check |

@@ -77,6 +77,53 @@ proc near_limits {near} {
     [format %.4f [expr {$near * $slew}]] ns"
 }
 
+# Memory inputs: OpenSTA reads no slew limit of a pin or a cell from the constraints, so the design's tightened limit
+# cannot reach a macro input's own 0.595 ns, and each input's slew is read here against ELEC_NEAR of it. Run
+# closing-3's first electrical pass left u_bank8.u_macro/A_ADDR[4] at 0.62 ns, which was at 0.595 before its reroute.
+proc macro_slew_needs {needs near} {
+  set count 0
+  foreach macro $::env(MACROS) {
+    set limit [macro_slew_limit $macro]
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == $macro"] \
+      -filter "direction == input"]
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $near * $limit} {
+        continue
+      }
+      set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        puts "FLOW electrical: [get_full_name $pin] has [llength $drivers] drivers, left"
+        continue
+      }
+      set driver [get_full_name [lindex $drivers 0]]
+      set ratio [expr {$slew / ($near * $limit)}]
+      set old [expr {[dict exists $needs $driver slew] ? [dict get $needs $driver slew] : 0.0}]
+      dict set needs $driver slew [expr {max($old, $ratio)}]
+      incr count
+    }
+  }
+  puts "FLOW electrical: $count memory inputs over $near of their slew limit"
+  return $needs
+}
+
+# the least max_transition in a memory macro's slow Liberty (0.5952 ns on nearly every input of the kit's SRAMs)
+proc macro_slew_limit {macro} {
+  set channel [open [macro_view $macro lib slow_1p08V_125C]]
+  set text [read $channel]
+  close $channel
+  set least ""
+  foreach {match value} [regexp -all -inline {max_transition\s*:\s*"?([\d.]+)} $text] {
+    if {$least eq "" || $value < $least} {
+      set least $value
+    }
+  }
+  if {$least eq ""} {
+    error "no max_transition in the slow Liberty of $macro"
+  }
+  return $least
+}
+
 # the Liberty's output max_capacitance of a memory macro at the slow corner (one figure for every output bus)
 proc macro_cap_limit {macro} {
   set channel [open [macro_view $macro lib slow_1p08V_125C]]
@@ -212,7 +259,7 @@ switch $step {
       read_spef -corner $corner $::env(ELEC_SPEF)_$corner.spef
     }
     near_limits $::env(ELEC_NEAR)
-    set needs [setup_needs [driver_needs]]
+    set needs [setup_needs [macro_slew_needs [driver_needs] $::env(ELEC_NEAR)]]
     set channel [open $::env(ELEC_LIST) w]
     dict for {driver need} $needs {
       puts $channel [list $driver $need]

@@ -355,6 +355,67 @@ across ``rst_n`` never starts a second run. A falling level stops the run. The d
 ``clu_sync``, and the fail flags are captured only while the synchronized done is high, so they cross as qualified
 data. No multicycle path is used.
 
+Implementation
+--------------
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` reaches ``clu_clock_mux`` alone, and the mux and the root buffer sit beside the pin in the northeast corner.
+The trunk runs west from the root midway between the bank array and the north edge, with a repeater wherever a step
+would pass 1,000 um. Four ribs run south from it: one in the strip west of the flag memories, one beside the parser,
+one at the east end of the bank channels and one through the lanes. Taps hang on each rib at most 300 um apart, and
+each tap gets a local tree of clusters of at most 8 sinks within 60 um. Every clock gate is copied for each group of
+at most 16 of its registers within 120 um, so that a gated branch ends near its ungated neighbours (whole, the window
+columns' gates ended their trees 1.5 ns late). A macro's clock pin hangs on the register tree beside its nearest
+register, no tree net drives more than 8 loads, and clock nets run on Metal4 and Metal5, the trunk at double width
+and spacing.
+
+Branches are balanced with stages of ``sg13g2_buf_2`` until every branch ends within 0.2 ns of the latest. A window
+of 0.35 ns became a skew of 0.598 ns on the extracted layout of run signoff-3, so extraction adds about 0.25 ns, and
+the 0.2 ns window keeps the skew near 0.5 ns against the limit of 0.6 ns. On the final layout of run closing-3 the
+insertion delay is 2.265 to 2.805 ns (skew 0.539 ns) at the slow corner and 0.973 to 1.302 ns (skew 0.329 ns) at the
+fast corner, against the limit of 3.0 ns.
+
+Power grid
+~~~~~~~~~~
+
+=================  ===========================================================================================
+Layer              Shapes
+=================  ===========================================================================================
+Metal1             rails on every row, 0.44 um
+Metal5             straps 2 um wide, a pair every 12 rows (45.36 um), midway between two rails
+TopMetal1          strap pairs 10 um wide, 4 um apart, at a pitch of W/30 (76.815 um)
+Metal5 on macros   stripes 2 um wide at a pitch of 16 um across each macro's Metal4 supply pins
+=================  ===========================================================================================
+
+The chip's taps fall at x = W/10 + kW/5, so a pitch of W/30 divides their spacing six times and the offset puts a
+VDD strap on each tap, with its VSS strap beside it. Each rail meets a TopMetal1 strap through a stack four cuts
+wide, because stacks as wide as the strap closed Metal2 to Metal5 and left 126 shorts after routing (run route-1).
+The IR limit of 2% at 1.25 times the dense-scene power is 1.6% at that power itself, and the ten taps are the only
+feed points of the analysis.
+
+Closure
+~~~~~~~
+
+The flow runs as a chain of stages, each a database: synthesis, floorplan, scan replacement, power grid, global
+placement with the bank channels fenced, detailed placement, clock tree, repair after the tree, two global routes
+each followed by repair, decap in the rows' gaps, detailed routing, three rounds of antenna repair, the ECO stage,
+the electrical stage, the final database and the filled GDS. Decap goes in before detailed routing, because the
+kit's decap cells placed after it break M1.b.
+
+The ECO stage extracts the routed layout at three corners and repairs hold, setup and slew in every mode, places the
+new cells legally, routes their nets again and extracts once more, for two rounds. Its repair judges each net on a
+wire estimate, which after detailed routing lies 2.2 to 6.7 times under the extraction on the nets of the smallest
+gates (run closing-2). The electrical stage therefore sizes or buffers each driver by its extracted figures: every
+driver whose load or slew is over 0.9 of its limit, every memory input over 0.9 of its slew limit, and every driver
+on a failing setup path at the slow corner whose slew exceeds 1 ns. The share of 0.9 covers the few percent by which
+the reroute moves a load. A size is taken only when its limit holds the load with a quarter to spare, else a buffer
+goes at the driver.
+
+Fill covers Metal1 to TopMetal1. TopMetal2 is the chip's, so the block leaves it empty and the kit's global
+TopMetal2 density rule (TM2.c) is left to the chip, with its strap pair and its own fill.
+
 Test
 ----
 

@@ -76,3 +76,5 @@ export ECO_LISTED ?=
 # reroute after the changes does not push a near miss over (run electrical-1 left three capacitance misses at 1.01
 # to 1.07 times the limit, none of them listed before its reroute)
 export ELEC_NEAR ?= 0.9
+# rounds of changes in the electrical ECO stage; each later round takes what the reroute before it moved
+export ELEC_ROUNDS ?= 2

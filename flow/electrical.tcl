@@ -20,36 +20,57 @@ proc read_list {path} {
 }
 
 set modes {func shift bist}
-set input [stage_file 5_4_eco.odb]
-set placed [stage_file 5_5_electrical_placed.odb]
 set output [stage_file 5_5_electrical.odb]
 set summary {}
+set failures {}
 set started [clock seconds]
 
-# misses on the ECO stage's final database
-set spef [stage_file 5_5_electrical_e1]
-session flow/eco_session.tcl [list ECO_STEP extract ECO_ROUND e1 ECO_DB $input ECO_SPEF $spef]
-set lists {}
-foreach mode $modes {
-  set list [report_file 5_5_electrical.$mode.drivers]
-  session flow/electrical_session.tcl [list ELEC_STEP find ELEC_MODE $mode ELEC_DB $input ELEC_SPEF $spef ELEC_LIST $list]
-  lappend lists $list
-  lappend summary "$mode: [llength [split [read_list $list] \n]] drivers over $::env(ELEC_NEAR) of a limit, or slow on a failing setup path, before"
+# Rounds: extraction, the drivers of every mode, and the changes with their route, while drivers are listed, for at
+# most ELEC_ROUNDS rounds of changes. A reroute can push a net that was under the near share over its limit (run
+# closing-3: one memory output from under 57.6 fF to 64.5 fF), so a second round takes what the first one's reroute
+# moved; the last extraction is of the final database.
+set database [stage_file 5_4_eco.odb]
+for {set round 1} {1} {incr round} {
+  set spef [stage_file 5_5_electrical_e$round]
+  session flow/eco_session.tcl [list ECO_STEP extract ECO_ROUND e$round ECO_DB $database ECO_SPEF $spef]
+  set lists {}
+  set count 0
+  foreach mode $modes {
+    set list [report_file 5_5_electrical_r$round.$mode.drivers]
+    session flow/electrical_session.tcl [list ELEC_STEP find ELEC_MODE $mode ELEC_DB $database ELEC_SPEF $spef \
+      ELEC_LIST $list]
+    lappend lists $list
+    set drivers [llength [lsearch -all -inline -not [split [read_list $list] \n] {}]]
+    incr count $drivers
+    lappend summary "round $round $mode: $drivers drivers over $::env(ELEC_NEAR) of a limit, or slow on a failing setup path"
+  }
+  if {$count == 0 || $round > $::env(ELEC_ROUNDS)} {
+    break
+  }
+
+  set placed [stage_file 5_5_electrical_r${round}_placed.odb]
+  set routed_db [stage_file 5_5_electrical_r$round.odb]
+  session flow/electrical_session.tcl [list ELEC_STEP apply ELEC_DB $database ELEC_LISTS $lists ELEC_OUT $placed]
+  session flow/eco_session.tcl [list ECO_STEP route ECO_ROUND e$round ECO_DB $placed ECO_OUT $routed_db]
+  set routed [read_list [report_file 5_4_eco_re$round.route]]
+  lappend summary "round $round routed: violations [dict get $routed violations] antenna nets [dict get $routed antennas]"
+  if {[dict get $routed violations]} {
+    lappend failures "[dict get $routed violations] routing violations in round $round"
+  }
+  if {[dict get $routed antennas]} {
+    lappend failures "[dict get $routed antennas] antenna nets in round $round"
+  }
+  set database $routed_db
 }
+file copy -force $database $output
 
-# resized and buffered, then routed by the ECO stage's route step
-session flow/electrical_session.tcl [list ELEC_STEP apply ELEC_DB $input ELEC_LISTS $lists ELEC_OUT $placed]
-session flow/eco_session.tcl [list ECO_STEP route ECO_ROUND e1 ECO_DB $placed ECO_OUT $output]
-set routed [read_list [report_file 5_4_eco_re1.route]]
-lappend summary "routed: violations [dict get $routed violations] antenna nets [dict get $routed antennas]"
-
-# measured in every mode on a new extraction, without repair
-set spef [stage_file 5_5_electrical_e2]
-session flow/eco_session.tcl [list ECO_STEP extract ECO_ROUND e2 ECO_DB $output ECO_SPEF $spef]
+# measured in every mode on the last extraction, without repair. OpenSTA's capacitance check reads the delay
+# calculator's load, which on a resistive net lies a little under the net's total that the sign-off reads (closing-3:
+# u_bank5.u_macro/A_DOUT[18] at 64.22 to 64.54 fF against 64 fF, no miss here), so these counts can be short.
 foreach mode $modes {
-  session flow/eco_session.tcl [list ECO_STEP mode ECO_ROUND e2 ECO_DB $output ECO_SPEF $spef ECO_MODE $mode \
+  session flow/eco_session.tcl [list ECO_STEP mode ECO_ROUND e$round ECO_DB $output ECO_SPEF $spef ECO_MODE $mode \
     ECO_OUT $output ECO_REPAIR 0]
-  set result [read_list [report_file 5_4_eco_re2.$mode.figures]]
+  set result [read_list [report_file 5_4_eco_re$round.$mode.figures]]
   dict for {corner figures} [dict get $result figures] {
     lappend summary [format "after %s %s setup %.3f (%d under margin) hold %.3f (%d) slew %d cap %d" $mode $corner \
       [dict get $figures setup] [dict get $figures setup_count] [dict get $figures hold] [dict get $figures hold_count] \
@@ -58,13 +79,6 @@ foreach mode $modes {
 }
 
 # the router's violations and new antenna nets stop the flow; timing and electrical misses are the sign-off's to judge
-set failures {}
-if {[dict get $routed violations]} {
-  lappend failures "[dict get $routed violations] routing violations"
-}
-if {[dict get $routed antennas]} {
-  lappend failures "[dict get $routed antennas] antenna nets"
-}
 lappend summary "minutes [expr {([clock seconds] - $started) / 60}]"
 lappend summary [expr {[llength $failures] ? "FAILED: [join $failures {, }]" : "routed clean (timing and electrical figures above are judged by the sign-off)"}]
 set channel [open [report_file 5_5_electrical.summary] w]

@@ -63,3 +63,6 @@ closing-2,closing run from an empty build folder (new machine),-1.967,,0.052,0,0
 handoff-2,hand-off views,,,,,,,,closing-2 final database: make handoff 14 of 14 views read back (scan chain description new; each corner's model in its own session; arcs within 1.0%); make handoff-selftest 16 of 16 damaged views caught
 signoff-6,sign-off (whole run),-1.967,-2.205,0.052,0,,,,closing-2 layout at 28b97bd configuration: SIGNOFF OPEN 26 passed; open slack (-1.967 func and BIST slow on 3 endpoints) electrical (23 slew 32 cap at slow) drc TM2.c only; lvs routing antenna gatesim ir equiv rtl mutants goals pass
 electrical-1,electrical ECO stage by hand on a copy of closing-2,0.108,,0.052,,0,,,43 drivers: 24 resized 19 buffered; routed 0 violations 0 antenna; flow's own timing: setup +0.108 at slow every mode; slew 0; cap 3; not judged by sign-off; no GDS
+closing-3,electrical ECO stage chained on closing-2's ECO database,0.114,,0.052,0,0,1044875,58.2,make final at 8434a4b: stages to eco kept by content hash; electrical stage 90 drivers (55 resized 35 buffered) at 0.9 of each limit; router 0; antenna 12 then 0; 87 min; own checks pass (clock slow 2.265-2.805 skew 0.539)
+signoff-7,sign-off (whole run),0.114,0,0.052,0,1,,,closing-3 layout at 8434a4b configuration: SIGNOFF FAIL 26 passed; slack failed on two stale pending rows only (setup met); open electrical (1 memory input slew 1 memory output cap at slow) drc TM2.c; ir VDD 0.345%
+release-1,release run from an empty build folder (clean clone of 8434a4b),,,,,,,,stopped at the start of the ECO stage (session time); synthesis to antenna done and kept by content hash; route-detail 3732 s and antenna 4131 s beside closing-3 and signoff-7

@@ -8,7 +8,8 @@ cluster label. Cluster records and configuration read-back leave on a 32-bit str
 
 ![floorplan of run closing-2](runs/floorplan-closing-2.png)
 
-The picture is the floorplan of the closing run closing-2 (flow inputs of commit 09d29e7), with the supply grid
+The picture is the floorplan of the closing run closing-2 (flow inputs of commit 09d29e7), whose placement the final
+layout closing-3 keeps but for the electrical stage's 35 buffers and 55 resized cells, with the supply grid
 hidden: the ten line-buffer banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the
 channels between them, the flag memories F0 to F2 on the east edge below the clock corner, the mask memory M0 and the
 parent table P0 on the south edge, and the standard cells coloured by unit. The earlier layouts' pictures are in
@@ -18,9 +19,11 @@ parent table P0 on the south edge, and the standard cells coloured by unit. The 
 
 The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689). Figures marked closing-2
 come from `make final` started with an empty build folder on a new machine, whose flow inputs are those of commit
-09d29e7 (runs/closing-2.rst). The whole sign-off run signoff-6 ran on that layout with the configuration of commit
-28b97bd (runs/signoff-6.rst); the flow chains the electrical ECO stage only from the commit after c1acaa4, so no
-figure of signoff-6 comes from a layout with it, and the own checks, hand-off views (handoff-2) and layer densities on the same layout.
+09d29e7 (runs/closing-2.rst). The final layout, closing-3, is `make final` at commit 8434a4b: every stage to the ECO
+stage kept closing-2's database by its content hash, and the electrical ECO stage ran for the first time in the chain
+(runs/closing-3.rst). The whole sign-off run signoff-7 judged closing-3 with the configuration of commit 8434a4b
+(runs/signoff-7.rst), and the own checks, layer densities and hand-off views (handoff-3) ran on the same layout.
+The stage's later changes (commits 1f09b29 and b3d8e34) have not yet made a layout that a sign-off run has judged.
 The testbench figures are from commit 1c64c49. Figures of earlier layouts name their runs, listed in `runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
@@ -35,15 +38,17 @@ The testbench figures are from commit 1c64c49. Figures of earlier layouts name t
 | Global route, overflow and setup / hold after repair | none | 0 gcells; -0.116 ns / +0.030 ns | closing-2 |
 | Detailed route | no violation | 0 violations; 286 antenna nets, 0 after three antenna rounds | closing-2 |
 | ECO stage, two rounds, slow corner | no violation | setup func -1.764 to -1.967 ns on 3 endpoints (each round's repair reached -0.3 and -0.2 ns on its estimate, the next extraction -1.7 and -2.0); hold met in every mode and corner; 23 slew and 32 capacitance misses left; antenna 0; router 0 | closing-2 |
-| Setup / hold, every mode, extracted, slow / typical / fast | no violation | func and BIST slow -1.967 ns on 3 endpoints (``u_line_buffer.below_intensity_q[4]``, then ``g_point[0].word_q[36]`` -0.179 and ``word_q[32]`` -0.059), typical +1.770, fast +2.507; shift +5.468, +4.840, +4.491; hold +0.216, +0.119, +0.052 (func, BIST), shift +0.182, +0.110, +0.052 | signoff-6 |
-| Slew / capacitance | no miss | 24 slew and 33 capacitance misses at slow, 10 and 2 capacitance at typical and fast, every mode (worst ``_80161_/A2`` 2.921 against 2.507 ns; ``place18455/X`` 397.3 against 300 fF) | signoff-6 |
-| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.270 to 2.811 ns, skew 0.541 ns; fast 0.975 to 1.305 ns, skew 0.330 ns | closing-2 own checks |
-| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.76%, farthest cell 136.9 um, worst spread 35.3 um (pass) | closing-2 own checks |
-| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | closing-2 own checks |
+| Electrical ECO stage, slow corner | no violation | 90 drivers over 0.9 of a limit or slow on a failing path: 55 resized, 35 buffered; router 0, antenna 12 nets then 0; setup func -1.967 to +0.114 ns | closing-3 |
+| Setup / hold, every mode, extracted, slow / typical / fast | no violation | func and BIST +0.114, +1.761, +2.478 ns; shift +5.470, +4.841, +4.492 ns; hold func and BIST +0.211, +0.119, +0.052 ns, shift +0.184, +0.112, +0.052 ns (signoff-6 on closing-2: func -1.967 ns at slow) | signoff-7 |
+| Slew / capacitance | no miss | at slow in every mode, one memory input over its slew limit (``u_bank8.u_macro/A_ADDR[4]`` 0.6227 against 0.5952 ns) and one memory output over its capacitance limit (``u_bank5.u_macro/A_DOUT[18]`` 64.54 against 64 fF); none at typical and fast (signoff-6: 23 slew and 32 capacitance misses at slow) | signoff-7 |
+| Static IR drop at 1.25 times the dense-scene power | 2% (1.6% at that power) | VDD 0.345%, VSS 0.232% at 49.41 mW | signoff-7 |
+| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.265 to 2.805 ns, skew 0.539 ns; fast 0.973 to 1.302 ns, skew 0.329 ns | closing-3 own checks |
+| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.76%, farthest cell 136.9 um, worst spread 35.3 um (pass) | closing-3 own checks |
+| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | closing-3 own checks |
 | Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
 | Hand-off views | each read back by its tool, each check failing on a damaged view | 14 of 14 read back; 16 of 16 damaged views caught | handoff-2 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed (LVS, routing, antenna, gatesim 24/24, ir, equiv, rtl, crossings, mutants, clocks, sdc, constrained, power and goals among them), 5 not applicable; open, each on the pending list: slack (setup at slow, func and BIST), electrical, and drc on TM2.c alone | signoff-6 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed (LVS, routing, antenna, gatesim 24/24, ir, equiv, rtl, crossings, mutants, clocks, sdc, constrained, power and goals among them), 5 not applicable; failed: slack, on its two stale pending rows alone (setup is met, the rows are removed since); open, each on the pending list: electrical (the two memory pins above) and drc on TM2.c alone | signoff-7 |
 
 ## Status
 
@@ -53,29 +58,26 @@ testbench (16 runs in `make bench`, each against the model) with coverage and mu
 constraints of the three modes, the flow from synthesis to a filled GDS with a scripted ECO stage on the routed
 database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the memory BIST
 on the final netlist with the PDK's models (`make bist-final`, run bist-final-1 on closing-1's netlist), and the own
-checks, which all pass on closing-2. CI passes on a clean clone.
+checks, which all pass on closing-3. CI passes on a clean clone.
 
 The block is not signed off. Open, each with its figure and cause:
 
-- Setup at the slow corner, func and BIST: -1.967 ns on 3 endpoints (signoff-6). The worst path runs from
-  `u_line_buffer.fetch_bank_q[0]` through four of the smallest gates (a22oi_1, nand3_1, a221oi_1, nand4_1), each
-  driving 0.07 to 0.14 pF of routed wire at 1.5 to 2.4 ns of slew, into `below_intensity_q[4]`. The ECO's repair
-  judges nets on a wire estimate that lies 2.2 to 6.7 times under the extraction on such nets, so each round reaches
-  about -0.2 ns on its estimate and the next extraction reads -1.7 to -2.0 ns again (runs/closing-2.rst). closing-1
-  had -0.207 ns on a different placement of the same logic. A row in `signoff/pending`.
-- Electrical: 24 slew and 33 capacitance misses at slow, 10 and 2 capacitance misses at typical and fast, in every
-  mode (signoff-6), for the same reason: repair_design judges them met on its estimate. A row in `signoff/pending`.
-  The electrical ECO stage (`make electrical`, flow/electrical.tcl) sizes or buffers each such driver, and the
-  slow drivers of the failing setup paths, by the extracted figures. Run once by hand on a copy of closing-2's
-  build (runs/closing-2.rst), it took setup at slow from -1.967 to +0.108 ns in func and BIST, slew misses from 23 to
-  0 and capacitance misses from 32 to 3, with hold met and no router violation or antenna net, by its own extraction
-  and timing. It is now chained before `finish` (commit after c1acaa4), but no sign-off run has judged a layout
-  built with it, so the figures above and the pending rows are still signoff-6's.
+- Electrical, at the slow corner in every mode (signoff-7): one memory input over its slew limit
+  (`u_bank8.u_macro/A_ADDR[4]`, 0.6227 against 0.5952 ns) and one memory output over its capacitance limit
+  (`u_bank5.u_macro/A_DOUT[18]`, 64.54 against 64 fF). The electrical ECO stage of closing-3 (flow/electrical.tcl)
+  sizes or buffers by the extracted figures every driver over 0.9 of its limit and the slow drivers of the failing
+  setup paths. It took setup at slow from -1.967 to +0.114 ns and the slew and capacitance misses from 23 and 32 to 1
+  and 1, but its reroute pushed the output net over and it did not read a memory input's own slew limit. The stage
+  now reads that limit and makes a second round after the reroute (1f09b29, b3d8e34); no sign-off run has judged a
+  layout built with it yet. A row in `signoff/pending`.
 - TopMetal2 density: the block leaves TopMetal2 empty, since the customer's requirements (Floorplan) give it to the
   chip, so the kit's global TopMetal2 minimum (TM2.c, 25%) fails on the block alone (0.00%). A pending row, as a
-  limit that misstates the requirements for this layer; the chip meets it with its straps and fill.
-- No release: `signoff run --release` has not run and there is no v1.0 tag. The checklist in doc/integration.rst
-  is generated from signoff-6, which is not signed off.
+  limit that misstates the requirements for this layer; the chip is to meet it with its strap pair and fill.
+- No release: `signoff run --release` has not run and there is no v1.0 tag. The release run release-1 (`make
+  signoff` in a clean clone of commit 8434a4b, build folder empty at its start) reached the end of the antenna stage
+  and was stopped at the start of the ECO stage, since it could not end within the session; its stages are kept by
+  content hash for its next start. The checklist in doc/integration.rst is generated from signoff-7, which is not
+  signed off.
 - Testbench probes that the bench does not catch: the BIST command copies' stage removed, or commands that skip the
   copies (a compare read one cycle late is hidden by the solid data background); a select without its copy, and
   copies without reset, which change nothing observable; the check0 stage out of the done count, with no effect; a

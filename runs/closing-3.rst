@@ -63,3 +63,7 @@ four-state check finds the 9 output ports known in each of 600 cycles after rese
 Metal5 56.13%, TopMetal1 51.60%, TopMetal2 0.00%.
 
 Not run on this layout: the memory BIST with the PDK's models (`make bist-final`).
+
+Hand-off views (handoff-3): ``make handoff`` read back 14 of 14 views of this layout, and the ``clk`` to
+``m_axis_pt_tvalid`` arc of each corner's port model lies within 1.0% of the full path (slow 4.954 against 4.906 ns
+rising); ``make handoff-selftest`` caught 16 of 16 damaged views.

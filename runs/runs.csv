@@ -66,3 +66,4 @@ electrical-1,electrical ECO stage by hand on a copy of closing-2,0.108,,0.052,,0
 closing-3,electrical ECO stage chained on closing-2's ECO database,0.114,,0.052,0,0,1044875,58.2,make final at 8434a4b: stages to eco kept by content hash; electrical stage 90 drivers (55 resized 35 buffered) at 0.9 of each limit; router 0; antenna 12 then 0; 87 min; own checks pass (clock slow 2.265-2.805 skew 0.539)
 signoff-7,sign-off (whole run),0.114,0,0.052,0,1,,,closing-3 layout at 8434a4b configuration: SIGNOFF FAIL 26 passed; slack failed on two stale pending rows only (setup met); open electrical (1 memory input slew 1 memory output cap at slow) drc TM2.c; ir VDD 0.345%
 release-1,release run from an empty build folder (clean clone of 8434a4b),,,,,,,,stopped at the start of the ECO stage (session time); synthesis to antenna done and kept by content hash; route-detail 3732 s and antenna 4131 s beside closing-3 and signoff-7
+handoff-3,hand-off views,,,,,,,,closing-3 final database: make handoff 14 of 14 views read back; clk to m_axis_pt_tvalid arc within 1.0% of the full path at each corner; make handoff-selftest 16 of 16 damaged views caught

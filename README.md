@@ -47,7 +47,7 @@ The testbench figures are from commit 1c64c49. Figures of earlier layouts name t
 | Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | closing-3 own checks |
 | Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
-| Hand-off views | each read back by its tool, each check failing on a damaged view | 14 of 14 read back; 16 of 16 damaged views caught | handoff-2 |
+| Hand-off views | each read back by its tool, each check failing on a damaged view | 14 of 14 read back, the port model's arc within 1.0% of the full path at each corner; 16 of 16 damaged views caught | handoff-3 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed (LVS, routing, antenna, gatesim 24/24, ir, equiv, rtl, crossings, mutants, clocks, sdc, constrained, power and goals among them), 5 not applicable; failed: slack, on its two stale pending rows alone (setup is met, the rows are removed since); open, each on the pending list: electrical (the two memory pins above) and drc on TM2.c alone | signoff-7 |
 
 ## Status

@@ -62,7 +62,10 @@ four-state check finds the 9 output ports known in each of 600 cycles after rese
 (scripts/density.py): Activ 40.48%, GatPoly 24.31%, Metal1 42.15%, Metal2 39.07%, Metal3 40.57%, Metal4 51.58%,
 Metal5 56.13%, TopMetal1 51.60%, TopMetal2 0.00%.
 
-Not run on this layout: the memory BIST with the PDK's models (`make bist-final`).
+The memory BIST with the PDK's own macro models in Icarus (``make bist-final``, run bist-final-2) passes on this
+layout's netlist: every one of the 15 macros reads a clear fail flag through the test access port under test=mbist,
+and under test=mbist_fault the faults planted in u_bank6, u_flag1, u_flag2, u_mask and u_parent are flagged by
+their own macros and no other (893 s).
 
 Hand-off views (handoff-3): ``make handoff`` read back 14 of 14 views of this layout, and the ``clk`` to
 ``m_axis_pt_tvalid`` arc of each corner's port model lies within 1.0% of the full path (slow 4.954 against 4.906 ns

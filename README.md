@@ -57,7 +57,7 @@ at full size (frozen at fc28640 with the reasons in the specification's section 
 testbench (16 runs in `make bench`, each against the model) with coverage and mutants over their bars, the
 constraints of the three modes, the flow from synthesis to a filled GDS with a scripted ECO stage on the routed
 database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the memory BIST
-on the final netlist with the PDK's models (`make bist-final`, run bist-final-1 on closing-1's netlist), and the own
+on the final netlist with the PDK's models (`make bist-final`, run bist-final-2 on closing-3's netlist), and the own
 checks, which all pass on closing-3. CI passes on a clean clone.
 
 The block is not signed off. Open, each with its figure and cause:

@@ -78,6 +78,10 @@ The block is not signed off. Open, each with its figure and cause:
   and was stopped at the start of the ECO stage, since it could not end within the session; its stages are kept by
   content hash for its next start. The checklist in doc/integration.rst is generated from signoff-7, which is not
   signed off.
+- Runs do not repeat exactly. The release run release-1 and closing-2, with the same inputs and thread counts, match
+  to the byte through detailed placement and the clock tree's build, but in the tree repair stage the detailed
+  placer's mirroring pass mirrored 23,098 instances against 23,099, so every later stage of release-1 differs from
+  closing-2's (cause not found; the pass's own ordering is the first suspect).
 - Testbench probes that the bench does not catch: the BIST command copies' stage removed, or commands that skip the
   copies (a compare read one cycle late is hidden by the solid data background); a select without its copy, and
   copies without reset, which change nothing observable; the check0 stage out of the done count, with no effect; a

@@ -30,3 +30,11 @@ lists no driver in any mode.
 
 The stage took 115 minutes, with signoff-7, the hand-off views and the memory BIST run beside it, against 87 for
 closing-3's single round.
+
+On the same layout (worktree of commit b3d8e34, build folder of this run): ``make own-checks`` passes every check
+(clock insertion at slow 2.271 to 2.804 ns, skew 0.533 ns; at fast 0.976 to 1.301 ns, skew 0.325 ns; spares 1.76%,
+farthest logic cell 136.9 um, worst spread 35.3 um; decap in 94.0% of empty sites; floorplan and scan checks; scan
+shift through 8 chains; four-state check), with layer densities from Activ 40.48% to TopMetal1 51.60% and TopMetal2
+0.00%. ``make handoff`` read back 14 of 14 views (handoff-4), with the port model's arc within 1.0% of the full path
+at each corner, and ``make handoff-selftest`` caught 16 of 16 damaged views. ``make bist-final`` (bist-final-3)
+passes on all 15 macros with the PDK's models, and the planted faults are flagged by their own macros (859 s).

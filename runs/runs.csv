@@ -69,3 +69,6 @@ release-1,release run from an empty build folder (clean clone of 8434a4b),,,,,,,
 handoff-3,hand-off views,,,,,,,,closing-3 final database: make handoff 14 of 14 views read back; clk to m_axis_pt_tvalid arc within 1.0% of the full path at each corner; make handoff-selftest 16 of 16 damaged views caught
 bist-final-2,memory BIST with the PDK's macro models on the final netlist,,,,,,,,closing-3 netlist: test=mbist all 15 flags clear (3 readouts); test=mbist_fault faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 893 s
 electrical-2,electrical stage of b3d8e34 by hand on closing-2's ECO database,0.116,,0.052,0,0,,,two rounds: 98 drivers (57 resized 41 buffered) then 10 (4 resized 6 buffered); third search lists none; router 0; antenna 14 then 0; flow's own timing slew 0 cap 0 in every mode; 115 min; finish and filled GDS by hand
+handoff-4,hand-off views,,,,,,,,electrical-2 final database (worktree of b3d8e34): make handoff 14 of 14 views read back; clk to m_axis_pt_tvalid arc within 1.0% at each corner; make handoff-selftest 16 of 16 damaged views caught
+bist-final-3,memory BIST with the PDK's macro models on the final netlist,,,,,,,,electrical-2 netlist: test=mbist all 15 flags clear; test=mbist_fault faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 859 s
+cts-probe-1,tree repair stage run twice by hand on closing-2's tree database,,,,,,,,both runs: 23098 instances mirrored and the database byte-identical to release-1's; closing-2's run of the stage mirrored 23099

@@ -8,9 +8,9 @@ cluster label. Cluster records and configuration read-back leave on a 32-bit str
 
 ![floorplan of run closing-2](runs/floorplan-closing-2.png)
 
-The picture is the floorplan of the closing run closing-2 (flow inputs of commit 09d29e7), whose placement the final
-layout closing-3 keeps but for the electrical stage's 35 buffers and 55 resized cells, with the supply grid
-hidden: the ten line-buffer banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the
+The picture is the floorplan of the closing run closing-2 (flow inputs of commit 09d29e7), whose placement the newer
+layouts keep but for the electrical stage's buffers and resized cells (47 and 61 in run electrical-2), with the
+supply grid hidden: the ten line-buffer banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the
 channels between them, the flag memories F0 to F2 on the east edge below the clock corner, the mask memory M0 and the
 parent table P0 on the south edge, and the standard cells coloured by unit. The earlier layouts' pictures are in
 `runs/` (runs/floorplan-closing-1.png, runs/grt-13.png, runs/route-3.png).
@@ -19,11 +19,14 @@ parent table P0 on the south edge, and the standard cells coloured by unit. The 
 
 The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689). Figures marked closing-2
 come from `make final` started with an empty build folder on a new machine, whose flow inputs are those of commit
-09d29e7 (runs/closing-2.rst). The final layout, closing-3, is `make final` at commit 8434a4b: every stage to the ECO
+09d29e7 (runs/closing-2.rst). Run closing-3 is `make final` at commit 8434a4b: every stage to the ECO
 stage kept closing-2's database by its content hash, and the electrical ECO stage ran for the first time in the chain
-(runs/closing-3.rst). The whole sign-off run signoff-7 judged closing-3 with the configuration of commit 8434a4b
-(runs/signoff-7.rst), and the own checks, layer densities and hand-off views (handoff-3) ran on the same layout.
-The stage's later changes (commits 1f09b29 and b3d8e34) have not yet made a layout that a sign-off run has judged.
+(runs/closing-3.rst), judged by the whole sign-off run signoff-7 (runs/signoff-7.rst). The newest layout is run
+electrical-2's: the electrical stage's later changes (commits 1f09b29 and b3d8e34) ran by hand on closing-2's ECO database, byte for byte the one closing-3
+started from, with the final database and the filled GDS made by hand from the same commit
+(runs/electrical-2.rst). Figures marked signoff-8 are the whole sign-off run on that layout with the configuration
+of commit e4ea7a2, and the own checks, layer densities and hand-off views (handoff-4) ran on the same layout. That
+layout was not built by `make`, and the release run that will rebuild it from an empty folder has not ended.
 The testbench figures are from commit 1c64c49. Figures of earlier layouts name their runs, listed in `runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
@@ -38,17 +41,17 @@ The testbench figures are from commit 1c64c49. Figures of earlier layouts name t
 | Global route, overflow and setup / hold after repair | none | 0 gcells; -0.116 ns / +0.030 ns | closing-2 |
 | Detailed route | no violation | 0 violations; 286 antenna nets, 0 after three antenna rounds | closing-2 |
 | ECO stage, two rounds, slow corner | no violation | setup func -1.764 to -1.967 ns on 3 endpoints (each round's repair reached -0.3 and -0.2 ns on its estimate, the next extraction -1.7 and -2.0); hold met in every mode and corner; 23 slew and 32 capacitance misses left; antenna 0; router 0 | closing-2 |
-| Electrical ECO stage, slow corner | no violation | 90 drivers over 0.9 of a limit or slow on a failing path: 55 resized, 35 buffered; router 0, antenna 12 nets then 0; setup func -1.967 to +0.114 ns | closing-3 |
-| Setup / hold, every mode, extracted, slow / typical / fast | no violation | func and BIST +0.114, +1.761, +2.478 ns; shift +5.470, +4.841, +4.492 ns; hold func and BIST +0.211, +0.119, +0.052 ns, shift +0.184, +0.112, +0.052 ns (signoff-6 on closing-2: func -1.967 ns at slow) | signoff-7 |
-| Slew / capacitance | no miss | at slow in every mode, one memory input over its slew limit (``u_bank8.u_macro/A_ADDR[4]`` 0.6227 against 0.5952 ns) and one memory output over its capacitance limit (``u_bank5.u_macro/A_DOUT[18]`` 64.54 against 64 fF); none at typical and fast (signoff-6: 23 slew and 32 capacitance misses at slow) | signoff-7 |
-| Static IR drop at 1.25 times the dense-scene power | 2% (1.6% at that power) | VDD 0.345%, VSS 0.232% at 49.41 mW | signoff-7 |
-| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.265 to 2.805 ns, skew 0.539 ns; fast 0.973 to 1.302 ns, skew 0.329 ns | closing-3 own checks |
-| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.76%, farthest cell 136.9 um, worst spread 35.3 um (pass) | closing-3 own checks |
-| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | closing-3 own checks |
+| Electrical ECO stage, slow corner | no violation | two rounds: 98 drivers over 0.9 of a limit or slow on a failing path (57 resized, 41 buffered), then the 10 that the reroute moved (4 resized, 6 buffered), then none; router 0, antenna 14 nets then 0; setup func -1.967 to +0.116 ns (closing-3, one round: 90 drivers, one slew and one capacitance miss left) | electrical-2 |
+| Setup / hold, every mode, extracted, slow / typical / fast | no violation | func and BIST +0.116, +1.772, +2.497 ns; shift +5.470, +4.842, +4.492 ns; hold func and BIST +0.217, +0.119, +0.052 ns, shift +0.184, +0.112, +0.052 ns (signoff-6 on closing-2: func -1.967 ns at slow) | signoff-8 |
+| Slew / capacitance | no miss | none, 28 of 28 items in every mode and corner (signoff-7 on closing-3: one memory input over its slew limit and one memory output over its capacitance limit at slow; signoff-6 on closing-2: 23 slew and 32 capacitance misses at slow) | signoff-8 |
+| Static IR drop at 1.25 times the dense-scene power | 2% (1.6% at that power) | VDD 0.346% (4.15 mV), VSS 0.232% at 49.41 mW | signoff-8 |
+| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.271 to 2.804 ns, skew 0.533 ns; fast 0.976 to 1.301 ns, skew 0.325 ns | electrical-2 own checks |
+| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.76%, farthest cell 136.9 um, worst spread 35.3 um (pass) | electrical-2 own checks |
+| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | electrical-2 own checks |
 | Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
-| Hand-off views | each read back by its tool, each check failing on a damaged view | 14 of 14 read back, the port model's arc within 1.0% of the full path at each corner; 16 of 16 damaged views caught | handoff-3 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed (LVS, routing, antenna, gatesim 24/24, ir, equiv, rtl, crossings, mutants, clocks, sdc, constrained, power and goals among them), 5 not applicable; failed: slack, on its two stale pending rows alone (setup is met, the rows are removed since); open, each on the pending list: electrical (the two memory pins above) and drc on TM2.c alone | signoff-7 |
+| Hand-off views | each read back by its tool, each check failing on a damaged view | 14 of 14 read back, the port model's arc within 1.0% of the full path at each corner; 16 of 16 damaged views caught (the same on closing-3, handoff-3) | handoff-4 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (electrical, slack, LVS, routing, antenna, gatesim 24/24, ir, equiv, rtl, crossings, mutants, clocks, sdc, constrained, power and goals among them), 5 not applicable; open: drc on TM2.c alone, the pending row of a limit that misstates the requirements (signoff-7 on closing-3: slack failed on stale pending rows, electrical open on two memory pins) | signoff-8 |
 
 ## Status
 
@@ -57,31 +60,24 @@ at full size (frozen at fc28640 with the reasons in the specification's section 
 testbench (16 runs in `make bench`, each against the model) with coverage and mutants over their bars, the
 constraints of the three modes, the flow from synthesis to a filled GDS with a scripted ECO stage on the routed
 database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the memory BIST
-on the final netlist with the PDK's models (`make bist-final`, run bist-final-2 on closing-3's netlist), and the own
-checks, which all pass on closing-3. CI passes on a clean clone.
+on the final netlist with the PDK's models (`make bist-final`, runs bist-final-2 and bist-final-3 on the netlists of closing-3 and electrical-2), and the own
+checks, which all pass on closing-3 and on electrical-2's layout. CI passes on a clean clone.
 
 The block is not signed off. Open, each with its figure and cause:
 
-- Electrical, at the slow corner in every mode (signoff-7): one memory input over its slew limit
-  (`u_bank8.u_macro/A_ADDR[4]`, 0.6227 against 0.5952 ns) and one memory output over its capacitance limit
-  (`u_bank5.u_macro/A_DOUT[18]`, 64.54 against 64 fF). The electrical ECO stage of closing-3 (flow/electrical.tcl)
-  sizes or buffers by the extracted figures every driver over 0.9 of its limit and the slow drivers of the failing
-  setup paths. It took setup at slow from -1.967 to +0.114 ns and the slew and capacitance misses from 23 and 32 to 1
-  and 1, but its reroute pushed the output net over and it did not read a memory input's own slew limit. The stage
-  now reads that limit and makes a second round after the reroute (1f09b29, b3d8e34); no sign-off run has judged a
-  layout built with it yet. A row in `signoff/pending`.
 - TopMetal2 density: the block leaves TopMetal2 empty, since the customer's requirements (Floorplan) give it to the
   chip, so the kit's global TopMetal2 minimum (TM2.c, 25%) fails on the block alone (0.00%). A pending row, as a
   limit that misstates the requirements for this layer; the chip is to meet it with its strap pair and fill.
 - No release: `signoff run --release` has not run and there is no v1.0 tag. The release run release-1 (`make
   signoff` in a clean clone of commit 8434a4b, build folder empty at its start) reached the end of the antenna stage
   and was stopped at the start of the ECO stage, since it could not end within the session; its stages are kept by
-  content hash for its next start. The checklist in doc/integration.rst is generated from signoff-7, which is not
+  content hash for its next start. The checklist in doc/integration.rst is generated from signoff-8, which is not
   signed off.
 - Runs do not repeat exactly. The release run release-1 and closing-2, with the same inputs and thread counts, match
   to the byte through detailed placement and the clock tree's build, but in the tree repair stage the detailed
   placer's mirroring pass mirrored 23,098 instances against 23,099, so every later stage of release-1 differs from
-  closing-2's (cause not found; the pass's own ordering is the first suspect).
+  closing-2's. The stage run twice more by hand on closing-2's tree database gave release-1's database to the byte
+  both times, so closing-2's run of it is the odd one; its cause is not found.
 - Testbench probes that the bench does not catch: the BIST command copies' stage removed, or commands that skip the
   copies (a compare read one cycle late is hidden by the solid data background); a select without its copy, and
   copies without reset, which change nothing observable; the check0 stage out of the done count, with no effect; a

@@ -72,3 +72,4 @@ electrical-2,electrical stage of b3d8e34 by hand on closing-2's ECO database,0.1
 handoff-4,hand-off views,,,,,,,,electrical-2 final database (worktree of b3d8e34): make handoff 14 of 14 views read back; clk to m_axis_pt_tvalid arc within 1.0% at each corner; make handoff-selftest 16 of 16 damaged views caught
 bist-final-3,memory BIST with the PDK's macro models on the final netlist,,,,,,,,electrical-2 netlist: test=mbist all 15 flags clear; test=mbist_fault faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 859 s
 cts-probe-1,tree repair stage run twice by hand on closing-2's tree database,,,,,,,,both runs: 23098 instances mirrored and the database byte-identical to release-1's; closing-2's run of the stage mirrored 23099
+signoff-8,sign-off (whole run),0.116,0,0.052,0,1,1045084,58.2,electrical-2 layout at e4ea7a2 configuration: SIGNOFF OPEN 28 passed; open drc TM2.c alone (pending: limit misstates requirements); electrical 28/28 slack 60/60 lvs routing antenna gatesim ir (VDD 0.346%) pass

@@ -411,7 +411,10 @@ gates (run closing-2). The electrical stage therefore sizes or buffers each driv
 driver whose load or slew is over 0.9 of its limit, every memory input over 0.9 of its slew limit, and every driver
 on a failing setup path at the slow corner whose slew exceeds 1 ns. The share of 0.9 covers the few percent by which
 the reroute moves a load. A size is taken only when its limit holds the load with a quarter to spare, else a buffer
-goes at the driver.
+goes at the driver. Every other gate on a failing setup path at slow whose delay exceeds 0.25 ns, a flop's or a
+memory's output aside, is resized one step up and never buffered (run release-1 left the mask memory's read into the
+linker at -0.047 ns through buffers of 0.28 ns on routed wire, each well under its slew limit). The stage repeats,
+for at most three rounds of changes, while its search lists a driver.
 
 Fill covers Metal1 to TopMetal1. TopMetal2 is the chip's, so the block leaves it empty and the kit's global
 TopMetal2 density rule (TM2.c) is left to the chip, with its strap pair and its own fill.

@@ -77,4 +77,9 @@ export ECO_LISTED ?=
 # to 1.07 times the limit, none of them listed before its reroute)
 export ELEC_NEAR ?= 0.9
 # rounds of changes in the electrical ECO stage; each later round takes what the reroute before it moved
-export ELEC_ROUNDS ?= 2
+# (3 since run release-1, whose last extraction after two rounds left a setup miss at slow that no round had listed;
+# the slow stages on failing setup paths are listed now, and a third round takes what the second one leaves)
+export ELEC_ROUNDS ?= 3
+# a gate slower than this (ns, slow corner, extracted) on a failing setup path is resized one step in the electrical
+# stage (flow/electrical_session.tcl, setup_needs)
+export ELEC_SETUP_DELAY ?= 0.25

@@ -155,7 +155,12 @@ proc kit_default_max_transition {} {
 
 # drivers on the failing setup paths at the slow corner whose output slew exceeds 1 ns: the smallest gates under
 # routed wires (run closing-2: four such stages of 1.3 to 2.5 ns each on the worst path), sized or buffered by the
-# same rule as a slew miss, with the slew judged against 1 ns
+# same rule as a slew miss, with the slew judged against 1 ns.
+# Also each gate on those paths, a flop's output and a macro's aside, whose delay exceeds ELEC_SETUP_DELAY: resized
+# one step up (at least 1.25 times its size), never buffered. Why: in run release-1 the last extraction left the
+# mask memory's read port into the linker and the BIST at -0.047 ns, through three sg13g2_buf_4 of 0.22 to 0.28 ns
+# each on 66 to 73 fF of routed wire, none with a slew near its limit; the two slowest as sg13g2_buf_8 gave +0.140 ns
+# on the same parasitics (runs/release-1.rst).
 proc setup_needs {needs} {
   set text [sta::capture_report "report_checks -path_delay max -scenes slow -slack_max 0 -group_path_count 50 \
     -endpoint_path_count 1 -fields {slew cap} -format full -digits 4"]
@@ -163,11 +168,17 @@ proc setup_needs {needs} {
     if {![regexp {^\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> cap slew delay time name cell]} {
       continue
     }
-    if {$slew <= 1.0 || [string match RM_IHPSG13* $cell]} continue
+    if {[string match RM_IHPSG13* $cell]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_property $pin direction] ne "output"} continue
-    set old [expr {[dict exists $needs $name slew] ? [dict get $needs $name slew] : 0.0}]
-    dict set needs $name slew [expr {max($old, $slew / 1.0)}]
+    if {$slew > 1.0} {
+      set old [expr {[dict exists $needs $name slew] ? [dict get $needs $name slew] : 0.0}]
+      dict set needs $name slew [expr {max($old, $slew / 1.0)}]
+    } elseif {$delay > $::env(ELEC_SETUP_DELAY) && ![regexp {/(Q|Q_N)$} $name]} {
+      dict set needs $name setup 1.0
+    } else {
+      continue
+    }
     set old_load [expr {[dict exists $needs $name load] ? [dict get $needs $name load] : 0.0}]
     dict set needs $name load [expr {max($old_load, $cap)}]
   }
@@ -302,6 +313,11 @@ switch $step {
     dict for {driver need} $needs {
       set slew [expr {[dict exists $need slew] ? [dict get $need slew] : 0.0}]
       set load [expr {[dict exists $need load] ? [dict get $need load] : 0.0}]
+      # a slow stage on a failing setup path alone asks for one size step and no buffer
+      set setup_only [expr {[dict exists $need setup] && ![dict exists $need slew] && ![dict exists $need cap]}]
+      if {[dict exists $need setup]} {
+        set slew [expr {max($slew, 1.0)}]
+      }
       set pin [get_pins -quiet $driver]
       if {$pin eq ""} {
         lappend left "$driver (not found)"
@@ -326,6 +342,10 @@ switch $step {
             break
           }
         }
+      }
+      if {$choice eq "" && $setup_only} {
+        lappend left "$driver ($master, a slow stage on a failing setup path with no larger size)"
+        continue
       }
       if {$choice ne ""} {
         replace_cell $inst_name $choice

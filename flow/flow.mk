@@ -108,7 +108,7 @@ eco: route-antenna
 electrical: eco
 	@$(STAGE) electrical $(RESULTS)/5_5_electrical.odb -after eco -files $(ROADS) flow/electrical.tcl flow/electrical_session.tcl \
 	  flow/eco_session.tcl flow/decap.tcl \
-	  -vars ELEC_NEAR ELEC_ROUNDS ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- tclsh flow/electrical.tcl
+	  -vars ELEC_NEAR ELEC_ROUNDS ELEC_SETUP_DELAY ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- tclsh flow/electrical.tcl
 
 finish: electrical
 	@$(STAGE) finish $(RESULTS)/6_final.odb -after electrical -files $(ROADS) flow/finish.tcl \

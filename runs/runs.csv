@@ -30,9 +30,9 @@ grt-8a,global route failed,-7.260,-357.4,-0.532,10,not run,999537,56.9,commit 42
 grt-8b,global route and repair (scratch),-1.757,-15.0,-0.092,11,not run,,,scratch sessions on grt-8a's first route: with buffer removal skipped the incremental route completed (11 gcells); with the trunk rule taken off instead it completed too but at 71 gcells and -3.517 ns (hold -2.112)
 grt-8,global route and repair,-1.464,-4.2,0.033,20,not run,1021168,57.5,commit 427eff7 in the clean clone (stages before global route from 42bc94f with unchanged inputs); fresh route -2.376 before the second repair; two paths into u_bank0.u_macro/A_MEN at -1.464 and -1.147; every other path -0.177 or better
 route-1,detailed route stopped,,,,20,106,,,grt-8's database; 36861 to 106 violations in nine iterations then a few an iteration; 126 of 132 at the fifth were shorts to VDD or VSS; stopped in the tenth iteration
-route-2,detailed route and antenna repair,,,,20,16,1021168,57.5,ten iterations (30 left) then the antenna stage: 437 stray diodes removed, 602 inserted, rerouted to 16 shorts to the supplies; 12 antenna nets left
+route-2,detailed route and antenna repair,,,,20,16,1021168,57.5,"ten iterations (30 left) then the antenna stage: 437 stray diodes removed, 602 inserted, rerouted to 16 shorts to the supplies; 12 antenna nets left"
 signoff-1,sign-off (partial),-2.706,-199.8,-1.309,20,16,1021168,57.5,commit 0da0aa4 clean clone; func slow setup -2.706 (299 endpoints); bist -49.9 and shift -44.6 setup on unbuffered BIST nets; shift hold -1.309; 12 antenna nets; 6 nets partly unextracted; whole run not finished at the stop
-own-scripts-3,own checks on the final layout,,,,,,,,clock slow 1.912-2.452 skew 0.540 and fast 0.841-1.164 skew 0.323 (partial parasitics on five trunk nets); spares fail (18 cells beyond 150 um; 2 groups over 50 um); decap, outline, scan shift and reset check pass
+own-scripts-3,own checks on the final layout,,,,,,,,"clock slow 1.912-2.452 skew 0.540 and fast 0.841-1.164 skew 0.323 (partial parasitics on five trunk nets); spares fail (18 cells beyond 150 um; 2 groups over 50 um); decap, outline, scan shift and reset check pass"
 place-8,detailed placement,-0.717,-4.2,-0.356,not run,not run,904099,54.0,fresh clean clone (0b2a572 to b6652f5): 1102 cells moved out of the channels and 213 buffers to their mouths; nets between channels 311 to 123; repair with the BIST select free and 20% margins
 cts-4,clock tree and repair,0.017,0.0,0.045,not run,not run,1011249,57.0,tree of place-8; 7 slot copies and 4 fanout copies of tree drivers; four delay cells ahead of the BIST start synchronizer
 grt-9,global route failed,-24.464,-4442.7,-6.684,23700,not run,1011249,57.0,first route of cts-4: 16740 over the bank array from repair buffer trees of the banks' shared nets crossing the banks; stage stopped
@@ -73,3 +73,8 @@ handoff-4,hand-off views,,,,,,,,electrical-2 final database (worktree of b3d8e34
 bist-final-3,memory BIST with the PDK's macro models on the final netlist,,,,,,,,electrical-2 netlist: test=mbist all 15 flags clear; test=mbist_fault faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 859 s
 cts-probe-1,tree repair stage run twice by hand on closing-2's tree database,,,,,,,,both runs: 23098 instances mirrored and the database byte-identical to release-1's; closing-2's run of the stage mirrored 23099
 signoff-8,sign-off (whole run),0.116,0,0.052,0,1,1045084,58.2,electrical-2 layout at e4ea7a2 configuration: SIGNOFF OPEN 28 passed; open drc TM2.c alone (pending: limit misstates requirements); electrical 28/28 slack 60/60 lvs routing antenna gatesim ir (VDD 0.346%) pass
+release-1,make signoff in a clean clone of c8c28e9 (stages to antenna kept by content hash from the empty-folder start at 8434a4b),-0.047,-0.114,0.051,0,1,1045060,,SIGNOFF FAIL 27 passed: slack fails (u_mask B_DOUT[16] into linker and BIST at slow on 3 endpoints) and drc TM2.c open; ECO 91 min left -0.309; electrical 70 min (106 then 11 then 0 drivers); own checks pass (slow skew 0.507 ns; insertion 2.786 ns); IR VDD 0.407%
+release-signoff-1,signoff run --release on release-1's layout,-0.047,-0.114,0.051,0,1,,,SIGNOFF FAIL: drc (TM2.c cannot stay open under --release) slack and record (compared with signoff-8's record of another layout)
+handoff-5,hand-off views,,,,,,,,release-1 final database: 14 of 14 views read back; clk to m_axis_pt_tvalid arc +1.0% at slow and fast; selftest 16 of 16 damaged views caught
+bist-final-4,memory BIST with the PDK's macro models on the final netlist,,,,,,,,release-1 netlist: all 15 flags clear; faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 1309 s
+fix-1,electrical stage of 62e74a9 by hand with one round on release-1's electrical database,0.061,0,0.051,0,,,,2 buf_4 on the mask read wire resized to buf_8; 17 nets rerouted 0 violations; signoff --only slack electrical both pass (setup +0.061 ns); other checks not run

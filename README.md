@@ -6,14 +6,13 @@ core points are joined by union-find four columns behind the counting pass, and 
 cluster label. Cluster records and configuration read-back leave on a 32-bit stream. The block is one flat level,
 `noddy_clu`, on IHP SG13G2 at 115 MHz, with 15 SRAM macros and four distance lanes.
 
-![floorplan of run closing-2](runs/floorplan-closing-2.png)
+![floorplan of run release-1](runs/floorplan-release-1.png)
 
-The picture is the floorplan of the closing run closing-2 (flow inputs of commit 09d29e7), whose placement the newer
-layouts keep but for the electrical stage's buffers and resized cells (47 and 61 in run electrical-2), with the
-supply grid hidden: the ten line-buffer banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the
+The picture is the floorplan of the release run release-1's final database (`make signoff` in a clean clone of
+commit c8c28e9), with the supply grid hidden: the ten line-buffer banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the
 channels between them, the flag memories F0 to F2 on the east edge below the clock corner, the mask memory M0 and the
 parent table P0 on the south edge, and the standard cells coloured by unit. The earlier layouts' pictures are in
-`runs/` (runs/floorplan-closing-1.png, runs/grt-13.png, runs/route-3.png).
+`runs/` (runs/floorplan-closing-2.png, runs/floorplan-closing-1.png, runs/grt-13.png, runs/route-3.png).
 
 ## Where the figures come from
 
@@ -26,7 +25,11 @@ electrical-2's: the electrical stage's later changes (commits 1f09b29 and b3d8e3
 started from, with the final database and the filled GDS made by hand from the same commit
 (runs/electrical-2.rst). Figures marked signoff-8 are the whole sign-off run on that layout with the configuration
 of commit e4ea7a2, and the own checks, layer densities and hand-off views (handoff-4) ran on the same layout. That
-layout was not built by `make`, and the release run that will rebuild it from an empty folder has not ended.
+layout was not built by `make`. The release run release-1 (`make signoff` in a clean clone of commit c8c28e9, its
+build folder empty at its start at 8434a4b, stages to the antenna stage kept by content hash) built its own layout,
+which misses setup at slow by 0.047 ns (runs/release-1.rst); its figures are in the table's last rows. The
+electrical stage's setup rule of commit 62e74a9 closes that miss on release-1's layout (run fix-1), but the release
+run has not been repeated with it.
 The testbench figures are from commit 1c64c49. Figures of earlier layouts name their runs, listed in `runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
@@ -51,6 +54,9 @@ The testbench figures are from commit 1c64c49. Figures of earlier layouts name t
 | Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
 | Hand-off views | each read back by its tool, each check failing on a damaged view | 14 of 14 read back, the port model's arc within 1.0% of the full path at each corner; 16 of 16 damaged views caught (the same on closing-3, handoff-3) | handoff-4 |
+| Release run: `make signoff` in a clean clone (c8c28e9) | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; slack fails at slow in func and BIST, -0.047 ns on 3 endpoints (u_mask B_DOUT[16] into the linker and the BIST), drc open on TM2.c; hold +0.051 ns, IR VDD 0.407%, own checks pass (slow 2.279 to 2.786 ns, skew 0.507 ns) | release-1 |
+| Release bars, `signoff run --release` on the same layout | nothing open | SIGNOFF FAIL: drc (TM2.c), slack, and record (compared with signoff-8's record of another layout) | release-signoff-1 |
+| Setup rule of 62e74a9, one round on release-1's layout | no violation | setup +0.061 ns, electrical 28 of 28 (`--only slack,electrical`; other checks not run) | fix-1 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (electrical, slack, LVS, routing, antenna, gatesim 24/24, ir, equiv, rtl, crossings, mutants, clocks, sdc, constrained, power and goals among them), 5 not applicable; open: drc on TM2.c alone, the pending row of a limit that misstates the requirements (signoff-7 on closing-3: slack failed on stale pending rows, electrical open on two memory pins) | signoff-8 |
 
 ## Status
@@ -60,19 +66,26 @@ at full size (frozen at fc28640 with the reasons in the specification's section 
 testbench (16 runs in `make bench`, each against the model) with coverage and mutants over their bars, the
 constraints of the three modes, the flow from synthesis to a filled GDS with a scripted ECO stage on the routed
 database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the memory BIST
-on the final netlist with the PDK's models (`make bist-final`, runs bist-final-2 and bist-final-3 on the netlists of closing-3 and electrical-2), and the own
-checks, which all pass on closing-3 and on electrical-2's layout. CI passes on a clean clone.
+on the final netlist with the PDK's models (`make bist-final`, runs bist-final-2, bist-final-3 and bist-final-4 on the
+netlists of closing-3, electrical-2 and release-1), and the own checks, which all pass on closing-3, electrical-2
+and release-1. In the clean clone of release-1, `make signoff`, `make handoff` (handoff-5: 14 of 14 views read back),
+`make handoff-selftest` (16 of 16) and `make bist-final` ran to their end. CI passes on a clean clone.
 
 The block is not signed off. Open, each with its figure and cause:
 
 - TopMetal2 density: the block leaves TopMetal2 empty, since the customer's requirements (Floorplan) give it to the
   chip, so the kit's global TopMetal2 minimum (TM2.c, 25%) fails on the block alone (0.00%). A pending row, as a
   limit that misstates the requirements for this layer; the chip is to meet it with its strap pair and fill.
-- No release: `signoff run --release` has not run and there is no v1.0 tag. The release run release-1 (`make
-  signoff` in a clean clone of commit 8434a4b, build folder empty at its start) reached the end of the antenna stage
-  and was stopped at the start of the ECO stage, since it could not end within the session; its stages are kept by
-  content hash for its next start. The checklist in doc/integration.rst is generated from signoff-8, which is not
-  signed off.
+- No release and no v1.0 tag. The release run release-1 (`make signoff` in a clean clone of commit c8c28e9) ended
+  in SIGNOFF FAIL: its own layout misses setup at slow by 0.047 ns on three endpoints of one net, the mask memory's
+  port B data bit 16 through three `sg13g2_buf_4` of 0.22 to 0.28 ns on the long wire from the mask memory to the
+  linker and the BIST, which no rule of the electrical stage listed. `signoff run --release` on that layout failed
+  on drc (TM2.c), slack and record. Commit 62e74a9 adds the rule (each gate over 0.25 ns on a failing setup path at
+  slow resized one step, up to three rounds); tried by hand for one round on release-1's layout (fix-1) it passes
+  slack at +0.061 ns, but the release run has not been repeated with it, and the stage as committed starts from the
+  ECO database, so its layout will differ. A `--release` run must follow the sign-off run whose record it compares
+  (release-signoff-1 ran beside it and compared signoff-8's record). The checklist in doc/integration.rst is
+  generated from signoff-8, which is not signed off.
 - Runs do not repeat exactly. The release run release-1 and closing-2, with the same inputs and thread counts, match
   to the byte through detailed placement and the clock tree's build, but in the tree repair stage the detailed
   placer's mirroring pass mirrored 23,098 instances against 23,099, so every later stage of release-1 differs from

@@ -229,14 +229,14 @@ Runs that belong to a later stage of the project are marked as not yet run.
        reads in flight with the point port stalled, because the formatter counts only two.
      - Medium
      - The fallback is not taken: the point word keeps its two-cycle latency, and the formatter is unchanged.
-     - ``backpressure``; functional setup on the extracted layout (closing run, not yet run)
+     - ``backpressure``; functional setup on the extracted layout, +0.061 ns at slow in the release run release-2
    * - 32
      - Moving M0 beside P0 leaves no room for the output pins between them and moves the clock sinks farthest from
        the clock pin while the skew sits at 0.598 of 0.6 ns.
      - Low
      - The output pins go west of M0 in that trial, and the trial is judged at the clock tree as well as at global
        route.
-runs grt-13 and grt-14: beside P0, setup after repair -0.582 ns against -0.017 ns at the southwest corner, so M0 stays there
+     - runs grt-13 and grt-14: beside P0, setup after repair -0.582 ns against -0.017 ns at the southwest corner, so M0 stays there
    * - 33
      - The new check stage needs a reset like the others, or X reaches the fail flags after reset. Aborts by writing
        the start level low and ``rst_n`` during a run were not in the bench.

@@ -84,17 +84,17 @@ Registers
 A write changes the shadow set. A frame uses the copy of the shadow set taken when its first point is accepted, so a
 write takes effect from the next frame that starts after it in the input stream. A read returns the shadow value.
 
-=======  ======================  =====  =========  ===========================================================
-Address  Register                Bits   Reset      Meaning
-=======  ======================  =====  =========  ===========================================================
-0        ``core_threshold``      4:0    6          a point with at least this many neighbors is core
-1        ``noise_threshold``     4:0    3          a low-intensity point with fewer neighbors is weather noise
-2        ``intensity_threshold`` 7:0    12         low intensity means at or below this value
-3        ``radius_floor``        7:0    5          smallest search radius, 2 cm units; a write of 0 is stored as 1
-4        ``radius_slope``        7:0    24         radius per unit of horizontal range, in units of 1/4096
-5        ``status``              3:0    0          sticky flags, write 1 to clear (below)
-6        ``identity``            15:0   0xC1D0+L   read only; L is the number of distance lanes
-=======  ======================  =====  =========  ===========================================================
+=======  =======================  =====  =========  ===========================================================
+Address  Register                 Bits   Reset      Meaning
+=======  =======================  =====  =========  ===========================================================
+0        ``core_threshold``       4:0    6          a point with at least this many neighbors is core
+1        ``noise_threshold``      4:0    3          a low-intensity point with fewer neighbors is weather noise
+2        ``intensity_threshold``  7:0    12         low intensity means at or below this value
+3        ``radius_floor``         7:0    5          smallest search radius, 2 cm units; a write of 0 is stored as 1
+4        ``radius_slope``         7:0    24         radius per unit of horizontal range, in units of 1/4096
+5        ``status``               3:0    0          sticky flags, write 1 to clear (below)
+6        ``identity``             15:0   0xC1D0+L   read only; L is the number of distance lanes
+=======  =======================  =====  =========  ===========================================================
 
 Writes to other addresses and to ``identity`` are ignored. Reads of other addresses return 0. The ``status`` flags
 are bit 0 label overflow, bit 1 short column, bit 2 long column and bit 3 framing error. A flag is set in the cycle

@@ -330,12 +330,12 @@ analysis. The limit is 2% at 1.25 times the dense-scene power, so 1.6% at that p
 Clocks, resets and modes
 ------------------------
 
-================  =========  ===========  ===================================================================
-Clock             Pin        Period       Reaches
-================  =========  ===========  ===================================================================
-``clk``           north edge 8.696 ns     everything but the test access port, through ``clu_clock_mux``
-``tck``           north edge 40 ns        the test access port, and in scan shift the whole core
-================  =========  ===========  ===================================================================
+================  ===========  ===========  ===================================================================
+Clock             Pin          Period       Reaches
+================  ===========  ===========  ===================================================================
+``clk``           north edge   8.696 ns     everything but the test access port, through ``clu_clock_mux``
+``tck``           north edge   40 ns        the test access port, and in scan shift the whole core
+================  ===========  ===========  ===================================================================
 
 ================  ====================================================  ========================================
 Mode              Case analysis                                         Timed at
@@ -414,7 +414,9 @@ the reroute moves a load. A size is taken only when its limit holds the load wit
 goes at the driver. Every other gate on a failing setup path at slow whose delay exceeds 0.25 ns, a flop's or a
 memory's output aside, is resized one step up and never buffered (run release-1 left the mask memory's read into the
 linker at -0.047 ns through buffers of 0.28 ns on routed wire, each well under its slew limit). The stage repeats,
-for at most three rounds of changes, while its search lists a driver.
+for at most three rounds of changes, while its search lists a driver. In the release run release-2 it changed 113
+drivers, then 16, then found none, and took setup at slow from -0.309 ns after the ECO stage to +0.061 ns, which
+is the block's whole setup margin at slow (0.7% of the period).
 
 Fill covers Metal1 to TopMetal1. TopMetal2 is the chip's, so the block leaves it empty and the kit's global
 TopMetal2 density rule (TM2.c) is left to the chip, with its strap pair and its own fill.

@@ -1,5 +1,5 @@
 release-2: make signoff in a clean clone of the release commit, and the release bars
-===================================================================================
+====================================================================================
 
 What ran
 --------

@@ -78,3 +78,7 @@ release-signoff-1,signoff run --release on release-1's layout,-0.047,-0.114,0.05
 handoff-5,hand-off views,,,,,,,,release-1 final database: 14 of 14 views read back; clk to m_axis_pt_tvalid arc +1.0% at slow and fast; selftest 16 of 16 damaged views caught
 bist-final-4,memory BIST with the PDK's macro models on the final netlist,,,,,,,,release-1 netlist: all 15 flags clear; faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 1309 s
 fix-1,electrical stage of 62e74a9 by hand with one round on release-1's electrical database,0.061,0,0.051,0,,,,2 buf_4 on the mask read wire resized to buf_8; 17 nets rerouted 0 violations; signoff --only slack electrical both pass (setup +0.061 ns); other checks not run
+release-2,make signoff in a clean clone of 9cec1e1 (stages to the ECO stage kept by content hash from release-1's folder),0.061,0,0.051,0,1,1045170,,SIGNOFF OPEN 28 passed: drc open on TM2.c alone (pending); electrical stage of 62e74a9 84 min (113 then 16 then 0 drivers); setup +0.061 ns at slow; own checks pass (slow skew 0.512 ns; insertion 2.789 ns); IR VDD 0.406%; record committed as 02c96f2
+release-signoff-2,signoff run --release on release-2's layout at 02c96f2,0.061,0,0.051,0,1,,,SIGNOFF FAIL 29 passed: drc fails on TM2.c alone (cannot stay open under --release); record 17 of 17 passed; 42 min
+handoff-6,hand-off views,,,,,,,,release-2 final database: 14 of 14 views read back; clk to m_axis_pt_tvalid arc +1.0% at slow typical and fast; selftest 16 of 16 damaged views caught
+bist-final-5,memory BIST with the PDK's macro models on the final netlist,,,,,,,,release-2 netlist: all 15 flags clear; faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 966 s

@@ -6,91 +6,99 @@ core points are joined by union-find four columns behind the counting pass, and 
 cluster label. Cluster records and configuration read-back leave on a 32-bit stream. The block is one flat level,
 `noddy_clu`, on IHP SG13G2 at 115 MHz, with 15 SRAM macros and four distance lanes.
 
-![floorplan of run release-1](runs/floorplan-release-1.png)
+![floorplan of run release-2](runs/floorplan-release-2.png)
 
-The picture is the floorplan of the release run release-1's final database (`make signoff` in a clean clone of
-commit c8c28e9), with the supply grid hidden: the ten line-buffer banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the
-channels between them, the flag memories F0 to F2 on the east edge below the clock corner, the mask memory M0 and the
-parent table P0 on the south edge, and the standard cells coloured by unit. The earlier layouts' pictures are in
-`runs/` (runs/floorplan-closing-2.png, runs/floorplan-closing-1.png, runs/grt-13.png, runs/route-3.png).
+The picture is the floorplan of the release run release-2's final database, with the supply grid hidden: the ten
+line-buffer banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the channels between
+them, the flag memories F0 to F2 on the east edge below the clock corner, the mask memory M0 and the parent table P0
+on the south edge, and the standard cells coloured by unit. Earlier layouts' pictures are in `runs/`.
+
+## Release 1.0
+
+Version 1.0, tagged `v1.0`. Its figures come from the release run release-2: `make signoff` in a clean clone of
+commit 9cec1e1, then `signoff run signoff/noddy_clu.toml --release` in the same clone at commit 02c96f2, which adds
+only that run's record (runs/signoff.csv), on the same layout; `make handoff`, `make handoff-selftest` and `make
+bist-final` ran in the same clone on the same layout (runs/release-2.rst). The tagged commit differs from 9cec1e1 in
+records and documents only.
+
+Verdict: **not signed off.** `make signoff` ends in SIGNOFF OPEN (28 checks passed, 5 not applicable, drc open on
+one pending row), and `signoff run --release` ends in SIGNOFF FAIL (29 checks passed, record among them, 4 not
+applicable, drc failed on that row alone, since nothing may stay open under `--release`). The one open item is the
+kit's global TopMetal2 density minimum (TM2.c, 25%), at 0.00% on the block alone, because the customer's
+requirements (Floorplan) give TopMetal2 to the chip; the chip's strap pair and fill are to meet it. Every other
+check of the sign-off and every own check passes on that layout. The other open items below are weaknesses that no
+check fails.
 
 ## Where the figures come from
 
-The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689). Figures marked closing-2
-come from `make final` started with an empty build folder on a new machine, whose flow inputs are those of commit
-09d29e7 (runs/closing-2.rst). Run closing-3 is `make final` at commit 8434a4b: every stage to the ECO
-stage kept closing-2's database by its content hash, and the electrical ECO stage ran for the first time in the chain
-(runs/closing-3.rst), judged by the whole sign-off run signoff-7 (runs/signoff-7.rst). The newest layout is run
-electrical-2's: the electrical stage's later changes (commits 1f09b29 and b3d8e34) ran by hand on closing-2's ECO database, byte for byte the one closing-3
-started from, with the final database and the filled GDS made by hand from the same commit
-(runs/electrical-2.rst). Figures marked signoff-8 are the whole sign-off run on that layout with the configuration
-of commit e4ea7a2, and the own checks, layer densities and hand-off views (handoff-4) ran on the same layout. That
-layout was not built by `make`. The release run release-1 (`make signoff` in a clean clone of commit c8c28e9, its
-build folder empty at its start at 8434a4b, stages to the antenna stage kept by content hash) built its own layout,
-which misses setup at slow by 0.047 ns (runs/release-1.rst); its figures are in the table's last rows. The
-electrical stage's setup rule of commit 62e74a9 closes that miss on release-1's layout (run fix-1), but the release
-run has not been repeated with it.
-The testbench figures are from commit 1c64c49. Figures of earlier layouts name their runs, listed in `runs/runs.csv`.
+The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689). Figures marked release-2 are
+the release run above. Its build folder started empty at commit 8434a4b (release-1's start); every stage whose
+inputs' content was unchanged since was kept by its content hash, so synthesis to the ECO stage are release-1's
+(runs/release-1.rst) and the electrical stage, the final database, the GDS, the sign-off and the own checks are
+release-2's. Closing-2 was `make final` started with an empty build folder on another machine, whose chain is byte
+for byte release-2's through the tree build (see the open item on inexact repeats); the table gives release-2's own
+chain's stage figures instead, marked "release-2 chain", from the stage summaries in its build folder. The
+testbench, the model and the cases are unchanged since commit 1c64c49. Every run is listed in `runs/runs.csv` with
+its record in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, dense scene (`cycles_per_kpoint`) | 11,000 or less | 7,477 | bench `test=workload` |
+| Throughput, dense scene (`cycles_per_kpoint`) | 11,000 or less | 7,477 | release-2 (bench `test=workload`) |
 | Linker budget, dense scene | 8,000 or less | 7,477 (the block's pace) | bench `test=workload` |
-| Logic cells, buffers and ties aside (requirements' estimate 32,000) | LANES nearest 32,000 | 40,066 at LANES 4, the fewest that meet the throughput (38,854 at the first freeze) | synthesis of fc28640 |
-| Die area | 3,562,000 to 3,563,500 um2 | 2,304.48 x 1,546.02 um, 3,562,772 um2 | closing-2 floorplan |
-| Utilization | 52% at the start | 52.5% after scan, 54.6% placed, 57.8% after the tree, 58.0% routed | closing-2 |
-| Placed setup, slow corner, ideal clock | within 5% of the period (-0.435 ns) | -0.435 ns at three digits, so the margin to the bound is not resolved | closing-2 |
-| Setup / hold after the tree and repair | no violation | +0.114 ns / +0.044 ns | closing-2 |
-| Global route, overflow and setup / hold after repair | none | 0 gcells; -0.116 ns / +0.030 ns | closing-2 |
-| Detailed route | no violation | 0 violations; 286 antenna nets, 0 after three antenna rounds | closing-2 |
-| ECO stage, two rounds, slow corner | no violation | setup func -1.764 to -1.967 ns on 3 endpoints (each round's repair reached -0.3 and -0.2 ns on its estimate, the next extraction -1.7 and -2.0); hold met in every mode and corner; 23 slew and 32 capacitance misses left; antenna 0; router 0 | closing-2 |
-| Electrical ECO stage, slow corner | no violation | two rounds: 98 drivers over 0.9 of a limit or slow on a failing path (57 resized, 41 buffered), then the 10 that the reroute moved (4 resized, 6 buffered), then none; router 0, antenna 14 nets then 0; setup func -1.967 to +0.116 ns (closing-3, one round: 90 drivers, one slew and one capacitance miss left) | electrical-2 |
-| Setup / hold, every mode, extracted, slow / typical / fast | no violation | func and BIST +0.116, +1.772, +2.497 ns; shift +5.470, +4.842, +4.492 ns; hold func and BIST +0.217, +0.119, +0.052 ns, shift +0.184, +0.112, +0.052 ns (signoff-6 on closing-2: func -1.967 ns at slow) | signoff-8 |
-| Slew / capacitance | no miss | none, 28 of 28 items in every mode and corner (signoff-7 on closing-3: one memory input over its slew limit and one memory output over its capacitance limit at slow; signoff-6 on closing-2: 23 slew and 32 capacitance misses at slow) | signoff-8 |
-| Static IR drop at 1.25 times the dense-scene power | 2% (1.6% at that power) | VDD 0.346% (4.15 mV), VSS 0.232% at 49.41 mW | signoff-8 |
-| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.271 to 2.804 ns, skew 0.533 ns; fast 0.976 to 1.301 ns, skew 0.325 ns | electrical-2 own checks |
-| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.76%, farthest cell 136.9 um, worst spread 35.3 um (pass) | electrical-2 own checks |
-| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | electrical-2 own checks |
-| Coverage of lines / branches | 90% / 90% | 99.75% / 99.04% | coverage-1 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | mutants-2 |
-| Hand-off views | each read back by its tool, each check failing on a damaged view | 14 of 14 read back, the port model's arc within 1.0% of the full path at each corner; 16 of 16 damaged views caught (the same on closing-3, handoff-3) | handoff-4 |
-| Release run: `make signoff` in a clean clone (c8c28e9) | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; slack fails at slow in func and BIST, -0.047 ns on 3 endpoints (u_mask B_DOUT[16] into the linker and the BIST), drc open on TM2.c; hold +0.051 ns, IR VDD 0.407%, own checks pass (slow 2.279 to 2.786 ns, skew 0.507 ns) | release-1 |
-| Release bars, `signoff run --release` on the same layout | nothing open | SIGNOFF FAIL: drc (TM2.c), slack, and record (compared with signoff-8's record of another layout) | release-signoff-1 |
-| Setup rule of 62e74a9, one round on release-1's layout | no violation | setup +0.061 ns, electrical 28 of 28 (`--only slack,electrical`; other checks not run) | fix-1 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (electrical, slack, LVS, routing, antenna, gatesim 24/24, ir, equiv, rtl, crossings, mutants, clocks, sdc, constrained, power and goals among them), 5 not applicable; open: drc on TM2.c alone, the pending row of a limit that misstates the requirements (signoff-7 on closing-3: slack failed on stale pending rows, electrical open on two memory pins) | signoff-8 |
+| Logic cells, buffers and ties aside (requirements' estimate 32,000) | LANES nearest 32,000 | 40,066 at LANES 4, the fewest that meet the throughput (38,854 at the first freeze); the sign-off's size check counts 40,102 on the same synthesized netlist by its own rule | synthesis of fc28640; release-2 |
+| Die area | 3,562,000 to 3,563,500 um2 | 2,304.48 x 1,546.02 um, 3,562,772 um2 | release-2 (goals) |
+| Utilization | 52% at the start | 52.5% after scan, 54.6% placed, 57.8% after the tree, 58.0% routed | release-2 chain (stage summaries) |
+| Placed setup, slow corner, ideal clock | within 5% of the period (-0.435 ns) | -0.435 ns at three digits, so the margin to the bound is not resolved | release-2 chain (detailed placement) |
+| Global route, overflow; setup / hold after repair | none | 0 gcells in every region; -0.521 ns / +0.050 ns (the ECO and electrical stages close setup on the routed layout) | release-2 chain (global route) |
+| Detailed route | no violation | 0 violations; 264 antenna nets, 1 after three antenna rounds, 0 after the ECO stage | release-2 chain (detailed route, antenna stage) |
+| ECO stage, slow corner | no violation | three rounds: setup func -2.307, -0.305, -0.309 ns; hold met in every mode and corner | release-1 (kept by release-2) |
+| Electrical ECO stage | no violation | three rounds: 113, 16, then 0 drivers; router 0 violations, 0 antenna nets; setup func -0.309 to +0.061 ns at slow | release-2 |
+| Setup, every mode, extracted, slow / typical / fast | no violation | func and BIST +0.061, +1.776, +2.496 ns; shift +5.490, +4.856, +4.503 ns | release-2 |
+| Hold, every mode, slow / typical / fast | no violation | func and BIST +0.213, +0.119, +0.053 ns; shift +0.161, +0.098, +0.051 ns | release-2 |
+| Output setup, functional | no violation | +1.205, +2.196, +2.752 ns | release-2 |
+| Slew / capacitance / fanout | no miss | none, 28 of 28 items in every mode and corner | release-2 |
+| Clock slew at typical | 150 ps | 110.8 ps | release-2 |
+| Static IR drop at 1.25 times the dense-scene power | 2% (1.6% at that power) | VDD 0.406% (4.87 mV), VSS 0.232% at 49.44 mW | release-2 |
+| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.277 to 2.789 ns, skew 0.512 ns; fast 0.977 to 1.313 ns, skew 0.337 ns | release-2 own checks |
+| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.75%, farthest cell 136.9 um, worst spread 33.4 um | release-2 own checks |
+| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | release-2 own checks |
+| Density fill, Metal1 to TopMetal1 | the kit's windows | Activ 40.48%, GatPoly 24.31%, Metal1 42.15%, Metal2 39.02%, Metal3 40.55%, Metal4 51.62%, Metal5 56.20%, TopMetal1 51.60% | release-2 own checks |
+| TopMetal2 density (TM2.c) | 25% | 0.00%: left to the chip (open) | release-2 |
+| LVS, routing, antenna | pass | 194,734 instances, 62,872 nets and 198 ports compared; 0 of 61,264 nets open; 0 antenna nets | release-2 |
+| Gate-level simulation | every run on the synthesized and final netlists | 24 of 24 | release-2 |
+| Coverage of lines / branches | 90% / 90% | 99.75% / 99.05% | release-2 |
+| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 18 of 20 (90%) | release-2 |
+| Memory BIST on the final netlist, PDK's macro models | all 15 pass, planted faults flagged by their macro | all 15 flags clear; faults in u_bank6, u_flag1, u_flag2, u_mask, u_parent flagged by their own macros | bist-final-5 |
+| Hand-off views | each read back by its tool, each check failing on a damaged view | 14 of 14 read back, the port model's arc within 1.0% of the full path at each corner; 16 of 16 damaged views caught | handoff-6 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, 5 not applicable, drc open on TM2.c alone (release-1 before the setup rule: SIGNOFF FAIL, setup -0.047 ns at slow) | release-2 |
+| Release bars, `signoff run --release` | nothing open | SIGNOFF FAIL: 29 passed, record 17 of 17 within its bounds; drc fails on TM2.c alone (the kit's extra drc rules are not run under `--release` for over 10,000 cells; the plain run ran them) | release-signoff-2 |
 
 ## Status
 
 Closed: the specification, interface and design-review documents, the reference model and its cases, the whole RTL
 at full size (frozen at fc28640 with the reasons in the specification's section on the freeze), the self-checking
 testbench (16 runs in `make bench`, each against the model) with coverage and mutants over their bars, the
-constraints of the three modes, the flow from synthesis to a filled GDS with a scripted ECO stage on the routed
-database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the memory BIST
-on the final netlist with the PDK's models (`make bist-final`, runs bist-final-2, bist-final-3 and bist-final-4 on the
-netlists of closing-3, electrical-2 and release-1), and the own checks, which all pass on closing-3, electrical-2
-and release-1. In the clean clone of release-1, `make signoff`, `make handoff` (handoff-5: 14 of 14 views read back),
-`make handoff-selftest` (16 of 16) and `make bist-final` ran to their end. CI passes on a clean clone.
+constraints of the three modes, the flow from synthesis to a filled GDS with scripted ECO and electrical stages on
+the routed database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the
+memory BIST on the final netlist with the PDK's models (`make bist-final`), the own checks, and the tapeout
+checklist in doc/integration.rst, generated from release-2. In the clean clone of the release, `make signoff`,
+`make handoff`, `make handoff-selftest` and `make bist-final` ran to their end. CI passes on a clean clone.
 
 The block is not signed off. Open, each with its figure and cause:
 
 - TopMetal2 density: the block leaves TopMetal2 empty, since the customer's requirements (Floorplan) give it to the
   chip, so the kit's global TopMetal2 minimum (TM2.c, 25%) fails on the block alone (0.00%). A pending row, as a
-  limit that misstates the requirements for this layer; the chip is to meet it with its strap pair and fill.
-- No release and no v1.0 tag. The release run release-1 (`make signoff` in a clean clone of commit c8c28e9) ended
-  in SIGNOFF FAIL: its own layout misses setup at slow by 0.047 ns on three endpoints of one net, the mask memory's
-  port B data bit 16 through three `sg13g2_buf_4` of 0.22 to 0.28 ns on the long wire from the mask memory to the
-  linker and the BIST, which no rule of the electrical stage listed. `signoff run --release` on that layout failed
-  on drc (TM2.c), slack and record. Commit 62e74a9 adds the rule (each gate over 0.25 ns on a failing setup path at
-  slow resized one step, up to three rounds); tried by hand for one round on release-1's layout (fix-1) it passes
-  slack at +0.061 ns, but the release run has not been repeated with it, and the stage as committed starts from the
-  ECO database, so its layout will differ. A `--release` run must follow the sign-off run whose record it compares
-  (release-signoff-1 ran beside it and compared signoff-8's record). The checklist in doc/integration.rst is
-  generated from signoff-8, which is not signed off.
-- Runs do not repeat exactly. The release run release-1 and closing-2, with the same inputs and thread counts, match
-  to the byte through detailed placement and the clock tree's build, but in the tree repair stage the detailed
-  placer's mirroring pass mirrored 23,098 instances against 23,099, so every later stage of release-1 differs from
-  closing-2's. The stage run twice more by hand on closing-2's tree database gave release-1's database to the byte
-  both times, so closing-2's run of it is the odd one; its cause is not found.
+  limit that misstates the requirements for this layer; the chip is to meet it with its strap pair and fill. Under
+  `--release` no row may stay open, so the release bars fail on it.
+- Thin setup margin at slow: +0.061 ns (0.7% of the period) on the line buffer's read of bank 1, after the
+  electrical stage's third round; a later layout change can undo it.
+- Runs do not repeat exactly. release-1 and closing-2, with the same inputs and thread counts, match to the byte
+  through detailed placement and the clock tree's build, but in the tree repair stage the detailed placer's mirroring
+  pass mirrored 23,098 instances against 23,099, so every later stage differs. The stage run twice more by hand on
+  closing-2's tree database gave release-1's database to the byte both times, so closing-2's run of it is the odd one;
+  its cause is not found. release-2 kept release-1's stages by hash, so it does not test this.
+- The equiv check's proof is not complete: 95 of 27,027 compare points (lane distance registers among them) rest on
+  20,000 random cycles, as its note says; gatesim on the final netlist passes.
 - Testbench probes that the bench does not catch: the BIST command copies' stage removed, or commands that skip the
   copies (a compare read one cycle late is hidden by the solid data background); a select without its copy, and
   copies without reset, which change nothing observable; the check0 stage out of the done count, with no effect; a
@@ -102,7 +110,7 @@ The block is not signed off. Open, each with its figure and cause:
 - No mode times scan capture (scan_mode 1, scan_en 0).
 - The whole sign-off run signoff-4 on the layout of route-3 was lost with its machine before its report was kept.
 - The kit's 64x64 SRAM has 256 Metal1 pin shapes off the 5 nm grid (gds-1); the drc check takes the kit's memories
-  as black boxes.
+  as black boxes, and does not check inside them.
 
 ## Tools
 

@@ -35,11 +35,14 @@ The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a
 the release run above. Its build folder started empty at commit 8434a4b (release-1's start); every stage whose
 inputs' content was unchanged since was kept by its content hash, so synthesis to the ECO stage are release-1's
 (runs/release-1.rst) and the electrical stage, the final database, the GDS, the sign-off and the own checks are
-release-2's. Closing-2 was `make final` started with an empty build folder on another machine, whose chain is byte
-for byte release-2's through the tree build (see the open item on inexact repeats); the table gives release-2's own
-chain's stage figures instead, marked "release-2 chain", from the stage summaries in its build folder. The
-testbench, the model and the cases are unchanged since commit 1c64c49. Every run is listed in `runs/runs.csv` with
-its record in `runs/`.
+release-2's. The release run's folder was therefore not empty at its own start: a `make signoff` from an empty
+folder takes about 7 hours on this machine by the stage logs' times (the ECO stage 91 min, the electrical stage 84
+min, the sign-off run 83 min, and the stages before them about 2 h 40 min), longer than a session may run, so the
+chain ran across sessions and each stage was redone only when its inputs' content changed. Closing-2 was `make
+final` started with an empty build folder on another machine, whose chain is byte for byte release-2's through the
+tree build (see the open item on inexact repeats); the table gives release-2's own chain's stage figures instead,
+marked "release-2 chain", from the stage summaries in its build folder. The testbench, the model and the cases are
+unchanged since commit 1c64c49. Every run is listed in `runs/runs.csv` with its record in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -90,6 +93,9 @@ The block is not signed off. Open, each with its figure and cause:
   chip, so the kit's global TopMetal2 minimum (TM2.c, 25%) fails on the block alone (0.00%). A pending row, as a
   limit that misstates the requirements for this layer; the chip is to meet it with its strap pair and fill. Under
   `--release` no row may stay open, so the release bars fail on it.
+- The release run did not start from an empty build folder: the stages to the ECO stage were kept by their content
+  hash from a chain that started empty at commit 8434a4b (Where the figures come from). No `make signoff` of the
+  release commit from an empty folder has run in one go.
 - Thin setup margin at slow: +0.061 ns (0.7% of the period) on the line buffer's read of bank 1, after the
   electrical stage's third round; a later layout change can undo it.
 - Runs do not repeat exactly. release-1 and closing-2, with the same inputs and thread counts, match to the byte

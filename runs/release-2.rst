@@ -23,6 +23,9 @@ Layout
 Through the ECO stage the chain is release-1's, byte for byte (kept by hash), so the ECO stage left setup at
 -0.309 ns at slow as in release-1 (runs/release-1.rst).
 
+The congestion picture of the chain's last global route is runs/grt-release-2.png (``make congestion`` in the
+clone after the run: macros dark, gcells at 90% of capacity or more light, overflowing gcells red; none overflows).
+
 Electrical stage (``reports/5_5_electrical.summary``), 84 minutes::
 
   round 1 func: 113 drivers over 0.9 of a limit, or slow on a failing setup path

@@ -82,3 +82,5 @@ release-2,make signoff in a clean clone of 9cec1e1 (stages to the ECO stage kept
 release-signoff-2,signoff run --release on release-2's layout at 02c96f2,0.061,0,0.051,0,1,,,SIGNOFF FAIL 29 passed: drc fails on TM2.c alone (cannot stay open under --release); record 17 of 17 passed; 42 min
 handoff-6,hand-off views,,,,,,,,release-2 final database: 14 of 14 views read back; clk to m_axis_pt_tvalid arc +1.0% at slow typical and fast; selftest 16 of 16 damaged views caught
 bist-final-5,memory BIST with the PDK's macro models on the final netlist,,,,,,,,release-2 netlist: all 15 flags clear; faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 966 s
+empty-1,make route-detail in a clean clone of v1.0 with build/ linked to an empty folder; stopped by hand at the first global route,,,,,,1031173,57.8,synthesis to the tree build equal to release-2's chain to the byte; tree repair stage mirrored 23099 instances against the release chain's 23098 so 4_1_cts.odb differs
+repeat-1,scripts/probe_mirroring.sh on the release chain's 4_0_clock.odb,,,,,,,,database before the mirroring pass equal in every run; the pass gives 23098 or 23099 at 8 threads in one invocation; 23098 at 1 thread; 23099 alone in fresh sessions (3 of 3); cause inside the tool not traced

@@ -98,11 +98,13 @@ The block is not signed off. Open, each with its figure and cause:
   release commit from an empty folder has run in one go.
 - Thin setup margin at slow: +0.061 ns (0.7% of the period) on the line buffer's read of bank 1, after the
   electrical stage's third round; a later layout change can undo it.
-- Runs do not repeat exactly. release-1 and closing-2, with the same inputs and thread counts, match to the byte
-  through detailed placement and the clock tree's build, but in the tree repair stage the detailed placer's mirroring
-  pass mirrored 23,098 instances against 23,099, so every later stage differs. The stage run twice more by hand on
-  closing-2's tree database gave release-1's database to the byte both times, so closing-2's run of it is the odd one;
-  its cause is not found. release-2 kept release-1's stages by hash, so it does not test this.
+- Runs do not repeat exactly. In the tree repair stage the database before the mirroring pass (`optimize_mirroring`)
+  is the same to the byte in every run, but the pass mirrors 23,098 or 23,099 instances from it depending on the
+  session's earlier state: at 8 threads mostly 23,099, at 1 thread 23,098 in four of four runs, and alone in a fresh
+  session 23,099 in eight of eight (runs/repeat-1.rst, `scripts/probe_mirroring.sh`). The release chain's stage gave
+  23,098 at 8 threads, so a run of v1.0 from an empty folder (empty-1 gave 23,099) builds another layout from that
+  stage on, not known to close setup. The fix, a session of its own for the pass or one thread for the stage, is not
+  made in v1.0.
 - The equiv check's proof is not complete: 95 of 27,027 compare points (lane distance registers among them) rest on
   20,000 random cycles, as its note says; gatesim on the final netlist passes.
 - Testbench probes that the bench does not catch: the BIST command copies' stage removed, or commands that skip the

@@ -145,6 +145,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `python3 scripts/checklist.py REPORT OWN_LOGS RUN doc/integration.rst` | the checklist table of doc/integration.rst from a sign-off report and the own-check logs (with `scripts/density.py GDS` for the layer densities) |
 | `make scan-shift NETLIST=...` / `make xcheck [NETLIST=...]` | the scan shift through every chain / the four-state reset check |
 | `make paths` | the failing paths of the placed design, by unit |
+| `scripts/probe_mirroring.sh CLOCK_DB OUT [THREADS...]` | the tree repair stage run with a database before each step, and its mirroring pass alone in fresh sessions, with each database's hash (runs/repeat-1.rst); it judges nothing |
 | `make model-check` | regenerates the test cases and compares them with the committed ones |
 
 ## Layout of the repository

@@ -402,7 +402,8 @@ The flow runs as a chain of stages, each a database: synthesis, floorplan, scan 
 placement with the bank channels fenced, detailed placement, clock tree, repair after the tree, two global routes
 each followed by repair, decap in the rows' gaps, detailed routing, three rounds of antenna repair, the ECO stage,
 the electrical stage, the final database and the filled GDS. Decap goes in before detailed routing, because the
-kit's decap cells placed after it break M1.b.
+kit's decap cells placed after it break M1.b. The tree repair stage runs on one thread, since its mirroring pass otherwise gives one of two
+results from the same database (run repeat-1); the other stages run on 8 threads and the detailed router on 14.
 
 The ECO stage extracts the routed layout at three corners and repairs hold, setup and slew in every mode, places the
 new cells legally, routes their nets again and extracts once more, for two rounds. Its repair judges each net on a

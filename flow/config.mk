@@ -5,6 +5,10 @@ export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # machine
 export FLOW_THREADS ?= 8
+# the tree repair stage runs on one thread: its mirroring pass gives one of two results from the same database
+# depending on the session's earlier state, and on one thread it gave the release chain's database in four of four
+# runs (run repeat-1)
+export CTS_THREADS := 1
 export FLOW_BUILD ?= build/flow
 
 # kit

@@ -58,7 +58,8 @@ clock: place
 
 cts: clock
 	@$(STAGE) cts $(RESULTS)/4_1_cts.odb -after clock -files $(ROADS) flow/cts.tcl \
-	  -vars SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN $(KIT_VARS) -- $(OPENROAD) flow/cts.tcl
+	  -vars SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_THREADS $(KIT_VARS) -- \
+	  env FLOW_THREADS=$(CTS_THREADS) openroad -exit -no_init -no_splash -threads $(CTS_THREADS) flow/cts.tcl
 
 # insertion delay and skew at each corner; fails over the limits
 clock-report: cts

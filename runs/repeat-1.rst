@@ -44,10 +44,16 @@ The release chain's tree repair stage gave the rarer result at 8 threads, so a r
 is likely to give another tree repair database, and every later stage differs from it; whether such a layout closes
 setup (+0.061 ns at slow on release-2's) is not known.
 
-What would fix it (not done; the flow of v1.0 is unchanged)
------------------------------------------------------------
+The fix, after v1.0
+-------------------
 
-Run the mirroring pass in a session of its own on the database written before it, where eight of eight runs gave one
-result; or run the whole stage on one thread, where four of four runs gave the release chain's database. Either
-changes the stage's inputs and so reruns every stage after it, about 6 hours, and the later stages' own repeatability
-has not been probed (release-2 kept them by hash).
+The commit after this record runs the tree repair stage on one thread (``CTS_THREADS`` 1 in flow/config.mk; the
+rest of the flow keeps 8). It changes the stage's inputs, so the v1.0 tag, whose flow runs that stage on 8 threads,
+does not have it.
+
+empty-2: in the clone of empty-1 with that change, ``make cts`` and then ``make route-global``: the tree repair
+stage mirrored 23,098 instances (116 s) and its database, both global routes' databases, the route guide and the
+repaired global route's database (``5_1_grt.odb``) are the release chain's to the byte; the global route's log
+figures are the same (fresh route -0.529 ns, repaired -0.521 ns, hold +0.050 ns, overflow 0). So, from an empty
+folder, the flow with the change repeats the release chain through the global route. Detailed routing (14 threads)
+and the stages after it were not yet compared when this record was written.

@@ -19,7 +19,8 @@ Version 1.0, tagged `v1.0`. Its figures come from the release run release-2: `ma
 commit 9cec1e1, then `signoff run signoff/noddy_clu.toml --release` in the same clone at commit 02c96f2, which adds
 only that run's record (runs/signoff.csv), on the same layout; `make handoff`, `make handoff-selftest` and `make
 bist-final` ran in the same clone on the same layout (runs/release-2.rst). The tagged commit differs from 9cec1e1 in
-records and documents only.
+records and documents only. Commits after the tag add records and run the tree repair stage on one thread
+(runs/repeat-1.rst), which v1.0's flow does not.
 
 Verdict: **not signed off.** `make signoff` ends in SIGNOFF OPEN (28 checks passed, 5 not applicable, drc open on
 one pending row), and `signoff run --release` ends in SIGNOFF FAIL (29 checks passed, record among them, 4 not

@@ -55,5 +55,10 @@ empty-2: in the clone of empty-1 with that change, ``make cts`` and then ``make 
 stage mirrored 23,098 instances (116 s) and its database, both global routes' databases, the route guide and the
 repaired global route's database (``5_1_grt.odb``) are the release chain's to the byte; the global route's log
 figures are the same (fresh route -0.529 ns, repaired -0.521 ns, hold +0.050 ns, overflow 0). So, from an empty
-folder, the flow with the change repeats the release chain through the global route. Detailed routing (14 threads)
-and the stages after it were not yet compared when this record was written.
+folder, the flow with the change repeats the release chain through the global route.
+
+Then ``make route-detail`` in the same folder (14 router threads, 2,067 s): the detailed route's database
+(``5_2_route.odb``) is the release chain's to the byte, with the same figures (0 violations, 264 antenna nets before
+the antenna stage) and the same violation count at every step of the router's log. The antenna stage, the ECO and
+electrical stages, the final database, the GDS and the sign-off were not run from that folder in this session, so
+their repeatability is not shown.

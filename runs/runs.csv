@@ -84,4 +84,4 @@ handoff-6,hand-off views,,,,,,,,release-2 final database: 14 of 14 views read ba
 bist-final-5,memory BIST with the PDK's macro models on the final netlist,,,,,,,,release-2 netlist: all 15 flags clear; faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 966 s
 empty-1,make route-detail in a clean clone of v1.0 with build/ linked to an empty folder; stopped by hand at the first global route,,,,,,1031173,57.8,synthesis to the tree build equal to release-2's chain to the byte; tree repair stage mirrored 23099 instances against the release chain's 23098 so 4_1_cts.odb differs
 repeat-1,scripts/probe_mirroring.sh on the release chain's 4_0_clock.odb,,,,,,,,database before the mirroring pass equal in every run; the pass gives 23098 or 23099 at 8 threads in one invocation; 23098 at 1 thread; 23099 alone in fresh sessions (3 of 3); cause inside the tool not traced
-empty-2,make cts and make route-global in empty-1's folder with the tree repair stage on one thread (commit after v1.0),-0.521,-0.6,0.050,0,,1038474,58.0,tree repair mirrored 23098; 4_1_cts.odb and 5_0/5_1 global route databases equal the release chain's to the byte
+empty-2,make cts and make route-global in empty-1's folder with the tree repair stage on one thread (commit after v1.0),-0.521,-0.6,0.050,0,,1038474,58.0,tree repair mirrored 23098; 4_1_cts.odb and the global and detailed route databases (to 5_2_route.odb; 0 violations; 264 antenna nets before the antenna stage) equal the release chain's to the byte; later stages not run

@@ -105,8 +105,9 @@ The block is not signed off. Open, each with its figure and cause:
   session 23,099 in eight of eight (runs/repeat-1.rst, `scripts/probe_mirroring.sh`). The release chain's stage gave
   23,098 at 8 threads, so a run of v1.0 from an empty folder (empty-1 gave 23,099) builds another layout from that
   stage on, not known to close setup. The commit after the v1.0 tag runs that stage on one thread; with it, a run
-  from an empty folder repeated the release chain to the byte through the global route (empty-2). The stages after
-  it were not compared yet, and v1.0 itself does not have the change.
+  from an empty folder repeated the release chain to the byte through the detailed route (empty-2). The antenna,
+  ECO and electrical stages and everything after them were not run from it yet, and v1.0 itself does not have the
+  change.
 - The equiv check's proof is not complete: 95 of 27,027 compare points (lane distance registers among them) rest on
   20,000 random cycles, as its note says; gatesim on the final netlist passes.
 - Testbench probes that the bench does not catch: the BIST command copies' stage removed, or commands that skip the

@@ -101,7 +101,7 @@ The block is not signed off. Open, each with its figure and cause:
   electrical stage's third round; a later layout change can undo it.
 - Runs do not repeat exactly. In the tree repair stage the database before the mirroring pass (`optimize_mirroring`)
   is the same to the byte in every run, but the pass mirrors 23,098 or 23,099 instances from it depending on the
-  session's earlier state: at 8 threads mostly 23,099, at 1 thread 23,098 in four of four runs, and alone in a fresh
+  session's earlier state: at 8 threads mostly 23,099, at 1 thread 23,098 in five of five runs, and alone in a fresh
   session 23,099 in eight of eight (runs/repeat-1.rst, `scripts/probe_mirroring.sh`). The release chain's stage gave
   23,098 at 8 threads, so a run of v1.0 from an empty folder (empty-1 gave 23,099) builds another layout from that
   stage on, not known to close setup. The commit after the v1.0 tag runs that stage on one thread; with it, a run

@@ -31,6 +31,13 @@ export CORE_ROWS := 403
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 
+# the chip's TopMetal2 strap pair (plan, Release 1.1 decisions; integration notes, Supply): two straps of 10 um,
+# VDD below and VSS above mid-height, at the kit's wide-line spacing of 5 um (TM2.bR); the filler keeps the kit's
+# 3 um from drawn TopMetal2 (TM2Fil.c) on either side, and the corridor holds all of it (flow/taps.tcl)
+export TM2_STRAP_WIDTH := 10.0
+export TM2_STRAP_SPACE := 5.0
+export TM2_FILL_CLEARANCE := 3.0
+
 # placement
 export PLACE_DENSITY := 0.62
 

@@ -18,7 +18,7 @@ proc read_list {path} {
   return $value
 }
 
-set modes {func shift bist}
+set modes {func shift capture bist}
 set output [stage_file 5_4_eco.odb]
 set current [stage_file 5_3_antenna.odb]
 set summary {}

@@ -19,7 +19,7 @@ proc read_list {path} {
   return $value
 }
 
-set modes {func shift bist}
+set modes {func shift capture bist}
 set output [stage_file 5_5_electrical.odb]
 set summary {}
 set failures {}

@@ -24,9 +24,17 @@ deck = os.path.join(need("PDK_ROOT"), "ihp-sg13g2/libs.tech/klayout/tech/drc/rul
 with open(deck) as channel:
     rule = json.load(channel)["drc_rules"]
 
-# TopMetal2 is the chip's (customer's requirements, Floorplan; architecture, power grid: nothing of the block goes
-# on TopMetal2), so it gets no fill here: its density is the chip's to meet, with its strap pair and its own fill.
-# The kit's TopMetal2 density rule then fails on the block alone (run gds-1), and is a pending row.
+# TopMetal2 carries the chip's wiring and its strap pair (customer's requirements, Floorplan and Power), and the block
+# draws nothing on it but floating filler (plan, Release 1.1 decisions): the kit's filler pattern on the filler
+# datatype only, macros included, at least the filler's clearance to drawn TopMetal2 (3 um) inside the outline, so
+# that chip wiring at minimum spacing outside the edge keeps its distance, and nowhere in the corridor that holds the
+# chip's strap pair (flow/taps.tcl: the two straps, the space between them and the clearance on either side). The chip
+# removes it where it routes TopMetal2 over the block and redraws its own fill there.
+strap_width = float(need("TM2_STRAP_WIDTH"))
+strap_space = float(need("TM2_STRAP_SPACE"))
+clearance = float(need("TM2_FILL_CLEARANCE"))
+if abs(clearance - rule["TM2Fil_c"]) > 1e-9:
+    sys.exit(f"fill: TM2_FILL_CLEARANCE {clearance} is not the kit's TM2Fil.c {rule['TM2Fil_c']}")
 
 start = time.time()
 layout = db.Layout()
@@ -40,6 +48,10 @@ die = top.dbbox_per_layer(die_index) if die_index is not None else db.DBox()
 if die.empty():
     sys.exit("fill: the top cell has no outline on 189/4")
 die_area = die.width() * die.height()
+middle = die.bottom + die.height() / 2
+corridor = db.DBox(die.left, middle - strap_width - strap_space / 2 - clearance,
+                   die.right, middle + strap_width + strap_space / 2 + clearance)
+print(f"fill: TopMetal2 corridor y {corridor.bottom:.3f} to {corridor.top:.3f} um", flush=True)
 
 
 def um(value):
@@ -103,6 +115,11 @@ for number, name, prefix in ((126, "TopMetal1", "TM1Fil"),):
                                 (rule[f"{prefix}_a"], rule[f"{prefix}_a"], rule[f"{prefix}_space"])],
                       keep=[((number, 0), rule[f"{prefix}_c"]), ((26, 0), rule[f"{prefix}_d"]),
                             ((number, 23), 0.0), ((number, 24), 0.0), ((160, 0), 0.0)]))
+specs.append(dict(name="TopMetal2", fill=(134, 22), outlines=False, inset=clearance, corridor=corridor,
+                  patterns=[(rule["TM2Fil_size_x"], rule["TM2Fil_size_y"], rule["TM2Fil_space"]),
+                            (rule["TM2Fil_a"], rule["TM2Fil_a"], rule["TM2Fil_space"])],
+                  keep=[((134, 0), rule["TM2Fil_c"]), ((26, 0), rule["TM2Fil_d"]),
+                        ((134, 23), 0.0), ((134, 24), 0.0), ((160, 0), 0.0)]))
 
 tile_target = um(250.0)
 for spec in specs:
@@ -114,10 +131,13 @@ for spec in specs:
     pitch_y = height + space
     reach = um(max(distance for layer, distance in spec["keep"]) + margin) + 1
 
-    # fill stays half a spacing inside the die, so that a neighbour's fill or wiring keeps its distance
-    inset = space // 2
+    # fill stays half a spacing inside the die, so that a neighbour's fill or wiring keeps its distance; TopMetal2
+    # fill stays its clearance to drawn TopMetal2 inside, and out of the strap pair's corridor
+    inset = um(spec["inset"]) if "inset" in spec else space // 2
     die_box = die.to_itype(dbu)
     area = db.Region(die_box.enlarged(-inset, -inset))
+    if "corridor" in spec:
+        area -= db.Region(spec["corridor"].to_itype(dbu))
     macro_outlines = db.Region([instance.bbox() for instance in macros])
     blocked_macros = db.Region()
     for instance in macros:

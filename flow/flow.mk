@@ -24,8 +24,8 @@ scan: floorplan
 	  -vars $(KIT_VARS) -- $(OPENROAD) flow/scan.tcl
 
 grid: scan
-	@$(STAGE) grid $(RESULTS)/2_3_grid.odb -after scan -files $(ROADS) flow/grid.tcl \
-	  -vars $(KIT_VARS) -- $(OPENROAD) flow/grid.tcl
+	@$(STAGE) grid $(RESULTS)/2_3_grid.odb -after scan -files $(ROADS) flow/grid.tcl flow/taps.tcl \
+	  -vars TM2_STRAP_WIDTH TM2_STRAP_SPACE TM2_FILL_CLEARANCE $(KIT_VARS) -- $(OPENROAD) flow/grid.tcl
 
 place-global: grid
 	@$(STAGE) place-global $(RESULTS)/3_1_global.odb -after grid -files $(ROADS) flow/place_global.tcl flow/channels.tcl flow/spares.tcl flow/pins.tcl flow/stitch.tcl \
@@ -118,7 +118,7 @@ finish: electrical
 # the layout: cells and macros streamed from the final DEF, then density fill
 gds: finish
 	@$(STAGE) gds $(RESULTS)/6_final.gds -after finish -files flow/gds.py flow/fill.py \
-	  -vars PLATFORM_DIR SRAM_DIR -- bash -c 'GDS_DEF=$(RESULTS)/6_final.def GDS_OUT=$(RESULTS)/6_1_merged.gds $(PYTHON_EXE) flow/gds.py && \
+	  -vars PLATFORM_DIR SRAM_DIR TM2_STRAP_WIDTH TM2_STRAP_SPACE TM2_FILL_CLEARANCE -- bash -c 'GDS_DEF=$(RESULTS)/6_final.def GDS_OUT=$(RESULTS)/6_1_merged.gds $(PYTHON_EXE) flow/gds.py && \
 	    FILL_IN=$(RESULTS)/6_1_merged.gds FILL_OUT=$(RESULTS)/6_final.gds $(PYTHON_EXE) flow/fill.py'
 
 final: gds

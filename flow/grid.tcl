@@ -11,8 +11,9 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# taps: the chip's TopMetal2 pair crosses at mid-height and drops five taps per rail at x = W/10, 3W/10 ... 9W/10,
-# so a VDD strap of TopMetal1 is centred on each tap, with its VSS strap beside it, and the strap pitch divides W/5
+# taps: the chip's TopMetal2 pair crosses about mid-height and drops five taps per rail, VDD at x = W/10, 3W/10 ...
+# 9W/10, so a VDD strap of TopMetal1 is centred on each VDD tap, with its VSS strap beside it under the VSS tap, and
+# the strap pitch divides W/5
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [to_micron [$die dx]]
@@ -52,29 +53,19 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
 
-# feed points for the drop analysis: the VDD strap on each tap, and the VSS strap beside it
+# feed points for the drop analysis: the chip's taps (flow/taps.tcl), each on TopMetal1 of its own net and on none
+# of the other's, or the stage stops; signoff/noddy_clu.toml gives the sign-off the same points, and the floorplan
+# check compares the two
+source flow/taps.tcl
+set points [tap_points $width $height $strap_width $strap_spacing]
+set failures [feed_point_failures $block $points]
+if {[llength $failures]} {
+  error "feed points off their own nets' straps:\n[join $failures \n]"
+}
 set sources {VDD {} VSS {}}
-for {set tap 0} {$tap < 5} {incr tap} {
-  set x [expr {(2 * $tap + 1) * $width / 10}]
-  set vdd_x [expr {$x}]
-  set vss_x [expr {$x + $strap_width + $strap_spacing}]
-  foreach net {VDD VSS} strap_x [list $vdd_x $vss_x] {
-    set found 0
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
-        set left [to_micron [$wire xMin]]
-        set right [to_micron [$wire xMax]]
-        if {$left <= $strap_x && $strap_x <= $right && [to_micron [$wire yMin]] <= $height / 2 && $height / 2 <= [to_micron [$wire yMax]]} {
-          set found 1
-        }
-      }
-    }
-    if {!$found} {
-      error "no $net strap of TopMetal1 under the tap at x $strap_x um"
-    }
-    dict lappend sources $net [format {["TopMetal1", %.3f, %.3f]} $strap_x [expr {$height / 2}]]
-  }
+foreach point $points {
+  lassign $point net x y
+  dict lappend sources $net [format {["TopMetal1", %.3f, %.3f]} $x $y]
 }
 set channel [open [stage_file power_sources.toml] w]
 puts $channel "# written by flow/grid.tcl: the chip's taps onto this block's TopMetal1 straps"

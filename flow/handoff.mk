@@ -2,7 +2,7 @@ HANDOFF := $(FLOW_BUILD)/handoff
 export HANDOFF_DIR := $(HANDOFF)
 HANDOFF_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(HANDOFF)/$(DESIGN)_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,slow typ fast,$(HANDOFF)/$(DESIGN)_$(corner).spef)
-HANDOFF_SDCS := $(foreach mode,func bist shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDCS := $(foreach mode,func bist shift capture,$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_pg.v \
   $(HANDOFF)/$(DESIGN).scandef \
   $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)

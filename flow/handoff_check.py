@@ -7,7 +7,7 @@ design = os.environ.get("DESIGN", "noddy_clu")
 views = os.environ["HANDOFF_DIR"]
 threads = os.environ.get("FLOW_THREADS", "4")
 corners = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
-modes = ("func", "bist", "shift")
+modes = ("func", "bist", "shift", "capture")
 
 
 def view_path(name):

@@ -51,8 +51,9 @@ def drawn(layer, datatype):
     return index is not None and not top.bbox_per_layer(index).empty()
 
 
-# the block's metals drawn and filled, and nothing on TopMetal2, which is the chip's (customer's requirements,
-# Floorplan): no wiring, fill, pin or label on any of its datatypes
+# the block's metals drawn and filled; on TopMetal2, which carries the chip's wiring and strap pair (customer's
+# requirements, Floorplan and Power), only floating filler: nothing on any other datatype, no filler in the strap
+# pair's corridor (flow/taps.tcl) and none within the filler's clearance of the outline
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67),
                     ("TopMetal1", 126)):
     wiring = drawn(layer, 0)
@@ -65,8 +66,28 @@ for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50
 topmetal2 = [info.datatype for info in layout.layer_infos() if info.layer == 134
              and not top.bbox_per_layer(layout.find_layer(info)).empty()]
 print(f"TopMetal2 datatypes with shapes: {topmetal2 or 'none'}")
-if topmetal2:
-    fail(f"shapes on TopMetal2 (datatypes {topmetal2}), which is the chip's")
+if [datatype for datatype in topmetal2 if datatype != 22]:
+    fail(f"TopMetal2 shapes on datatypes {[datatype for datatype in topmetal2 if datatype != 22]}, not only filler (22)")
+if 22 not in topmetal2:
+    fail("no TopMetal2 filler")
+else:
+    width = float(os.environ["TM2_STRAP_WIDTH"])
+    space = float(os.environ["TM2_STRAP_SPACE"])
+    clearance = float(os.environ["TM2_FILL_CLEARANCE"])
+    middle = die.bottom + die.height() / 2
+    corridor = db.DBox(die.left, middle - width - space / 2 - clearance, die.right, middle + width + space / 2 + clearance)
+    filler = db.Region(top.begin_shapes_rec(layout.find_layer(134, 22)))
+    in_corridor = filler.interacting(db.Region(corridor.to_itype(layout.dbu)))
+    inner = db.Region(die.enlarged(-clearance, -clearance).to_itype(layout.dbu))
+    at_edge = filler.not_inside(inner)
+    print(f"TopMetal2 filler: {filler.count()} shapes, {100 * filler.area() * layout.dbu ** 2 / die.area():.2f}% of the "
+          f"die; corridor y {corridor.bottom:.3f} to {corridor.top:.3f} um")
+    if not in_corridor.is_empty():
+        box = in_corridor.bbox().to_dtype(layout.dbu)
+        fail(f"{in_corridor.count()} TopMetal2 filler shapes in the strap pair's corridor, such as at {box}")
+    if not at_edge.is_empty():
+        box = at_edge.bbox().to_dtype(layout.dbu)
+        fail(f"{at_edge.count()} TopMetal2 filler shapes within {clearance} um of the outline, within {box}")
 
 # the memories and the standard cells as the kit's full layouts, not empty abstracts
 for macro in macros:

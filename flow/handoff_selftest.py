@@ -59,14 +59,23 @@ def without_nets(check, count):
     return "\n*D_NET ".join(sections[:1] + sections[1 + count:])
 
 
-def with_topmetal2(check):
+def with_topmetal2(check, where, datatype):
+    """A 5 um TopMetal2 square on the datatype: at the outline's southwest corner, in the middle of the strap pair's
+    corridor, or in open space 100 um inside the outline's southwest corner."""
     import tempfile
     import klayout.db as kdb
     layout = kdb.Layout()
     layout.read(source_of(check))
     top = layout.top_cell()
     box = top.bbox()
-    top.shapes(layout.layer(134, 22)).insert(kdb.Box(box.left, box.bottom, box.left + 5000, box.bottom + 5000))
+    size = int(round(5.0 / layout.dbu))
+    if where == "edge":
+        corner = (box.left, box.bottom)
+    elif where == "corridor":
+        corner = (box.left + box.width() // 2, box.bottom + box.height() // 2 - size // 2)
+    else:
+        corner = (box.left + int(round(100.0 / layout.dbu)), box.bottom + int(round(100.0 / layout.dbu)))
+    top.shapes(layout.layer(134, datatype)).insert(kdb.Box(corner[0], corner[1], corner[0] + size, corner[1] + size))
     with tempfile.TemporaryDirectory() as scratch:
         path = os.path.join(scratch, "damaged.gds")
         layout.write(path)
@@ -90,7 +99,9 @@ damages = [
     ("netlist", "the second half cut off", lambda: truncate("netlist")),
     ("netlist_pg", "the VDD connections removed", lambda: text_of("netlist_pg").replace(".VDD(VDD),", "")),
     ("gds", "the second half cut off", lambda: truncate("gds")),
-    ("gds", "a 5 um TopMetal2 fill square added", lambda: with_topmetal2("gds")),
+    ("gds", "a 5 um TopMetal2 filler square in the strap pair's corridor", lambda: with_topmetal2("gds", "corridor", 22)),
+    ("gds", "a 5 um TopMetal2 filler square at the outline's corner", lambda: with_topmetal2("gds", "edge", 22)),
+    ("gds", "a 5 um drawn (not filler) TopMetal2 square inside the outline", lambda: with_topmetal2("gds", "inside", 0)),
     ("scandef", "two neighbouring flops of a chain swapped", lambda: swapped_flops("scandef")),
     ("liberty_slow", "the arcs of m_axis_pt_tvalid removed", lambda: without_arcs("liberty_slow", "m_axis_pt_tvalid")),
     ("liberty_typ", "the arcs of s_axis_tvalid removed", lambda: without_arcs("liberty_typ", "s_axis_tvalid")),
@@ -103,6 +114,7 @@ damages = [
     ("sdc_func", "the clock clk removed", lambda: without_lines("sdc_func", r"^create_clock -name clk ")),
     ("sdc_bist", "the case analysis on scan_mode removed", lambda: without_lines("sdc_bist", r"^set_case_analysis .*scan_mode")),
     ("sdc_shift", "the output delays of tdo removed", lambda: without_lines("sdc_shift", r"^set_output_delay .*\{tdo\}")),
+    ("sdc_capture", "the input delays of scan_en removed", lambda: without_lines("sdc_capture", r"^set_input_delay .*\{scan_en\}")),
 ]
 
 chosen = sys.argv[1:]

@@ -408,36 +408,37 @@ foreach net {VDD VSS} {
 # that signal wires stay on Metal1 to Metal5 is the sign-off's routing check ([routing] top_layer in the locked
 # limits); a loop over dbWire shapes here could not run on a routed database (dbWire has no getShapes in Tcl)
 
-# the IR feed points lie on their nets' TopMetal1 straps
-set sources [expr {[info exists ::env(POWER_SOURCES)] ? $::env(POWER_SOURCES) : [file join $results power_sources.toml]}]
-set channel [open $sources]
-set taps 0
-set vdd_x {}
-foreach line [split [read $channel] \n] {
-  if {![regexp {^sources\.(\w+) = \[(.*)\]$} $line -> net points]} continue
-  foreach {layer x y} [regsub -all {[\[\]",]} $points " "] {
-    set found 0
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer &&
-            [um [$wire xMin]] <= $x && $x <= [um [$wire xMax]] && [um [$wire yMin]] <= $y && $y <= [um [$wire yMax]]} {
-          set found 1
-        }
-      }
+# the IR feed points: the grid stage's list (power_sources.toml) equals the sign-off's (signoff/noddy_clu.toml,
+# [power]), and each of the ten lies on TopMetal1 of its own net and on none of the other's, at the plan's places
+# (flow/taps.tcl): VDD at x = W/10 ... 9W/10 on the VDD strap's centre line, VSS 14 um east on the VSS strap's
+source flow/lib.tcl
+source flow/taps.tcl
+proc read_points {path} {
+  set channel [open $path]
+  set points {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^sources\.(\w+) = \[(.*)\]$} $line -> net list]} continue
+    foreach {layer x y} [regsub -all {[\[\]",]} $list " "] {
+      lappend points [list $net $layer [format %.3f $x] [format %.3f $y]]
     }
-    expect {$found} "$net feed point at $x, $y lies on a $layer strap of $net"
-    if {$net eq "VDD"} {
-      lappend vdd_x $x
-    }
-    incr taps
   }
+  close $channel
+  return $points
 }
-close $channel
+set sources [expr {[info exists ::env(POWER_SOURCES)] ? $::env(POWER_SOURCES) : [file join $results power_sources.toml]}]
+set grid_points [read_points $sources]
+set signoff_points [read_points signoff/noddy_clu.toml]
+expect {[llength $signoff_points] == 10} "ten feed points in the sign-off's configuration, five per rail ([llength $signoff_points])"
+expect {[lsort $grid_points] eq [lsort $signoff_points]} "the sign-off's feed points equal the grid stage's ($sources)"
 set width [um [$die dx]]
-expect {$taps == 10} "ten feed points, five per rail ($taps)"
-set expected [lmap tap {1 3 5 7 9} {expr {$tap * $width / 10}}]
-set offsets [lmap x [lsort -real $vdd_x] wanted $expected {expr {abs($x - $wanted)}}]
-expect {[tcl::mathfunc::max {*}$offsets] < 0.01} "VDD feed points at x = W/10, 3W/10 ... 9W/10"
+set height [um [$die dy]]
+set planned [lmap point [tap_points $width $height 10.0 4.0] {
+  lassign $point net x y
+  list $net TopMetal1 [format %.3f $x] [format %.3f $y]
+}]
+expect {[lsort $signoff_points] eq [lsort $planned]} "feed points at the plan's places: VDD at x = W/10 ... 9W/10 on the VDD strap's line, VSS 14 um east on the VSS strap's"
+set on_nets [feed_point_failures $block [lmap point $signoff_points {lassign $point net layer x y; list $net $x $y}]]
+expect {[llength $on_nets] == 0} "each feed point on TopMetal1 of its own net and of no other[expr {[llength $on_nets] ? ": [join $on_nets {; }]" : ""}]"
 
 puts "[expr {$failures ? "FAILED: $failures" : "passed"}] floorplan and scan checks on $database"
 exit [expr {$failures ? 1 : 0}]

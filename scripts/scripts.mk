@@ -1,4 +1,4 @@
-.PHONY: scan-shift xcheck own-checks bist-final bist-final-selftest
+.PHONY: scan-shift xcheck own-checks bist-final bist-final-selftest taps-selftest
 
 # scan shift through every chain of a gate-level netlist or database, the routed netlist unless NETLIST is given
 scan-shift:
@@ -15,6 +15,10 @@ bist-final:
 
 bist-final-selftest:
 	scripts/bist_final.sh $(or $(NETLIST),$(FLOW_BUILD)/results/6_final.v) selftest
+
+# the grid stage's feed-point check on the grid database: the plan's points pass, points moved onto the other net fail
+taps-selftest:
+	CHECK_DB=$(or $(CHECK_DB),$(FLOW_BUILD)/results/2_3_grid.odb) openroad -exit -no_init -no_splash scripts/taps_selftest.tcl
 
 # the project's own checks on the final layout, each run even when an earlier one fails; a summary line each
 FINAL_DB := build/flow/results/6_final.odb

@@ -25,9 +25,10 @@ modes = ["func", "bist"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
+# scan shift and scan capture: every register on tck through the root mux
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
@@ -71,7 +72,7 @@ output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 

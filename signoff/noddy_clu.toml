@@ -24,6 +24,10 @@ sdc = ["flow/sdc/bist.sdc"]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+
 # memories, with the PDK's own views: the flow platform's copy of the 64x64 Liberty gives its outputs a
 # capacitance limit that no driver meets
 [[macro]]
@@ -74,11 +78,12 @@ scheme = "other"
 from = ["trst_n"]
 reason = "the test access port's own asynchronous reset (interface document, Resets), which clears its tck registers directly; its path is bounded to one tck period by the SDC's set_max_delay"
 
-# the test access port's registers take tck straight from its pin, while in shift mode the scan ports' registers sit at
-# the end of the core tree behind the root mux, so the two groups of port registers are clocked about 2 ns apart
+# the test access port's registers take tck straight from its pin, while in shift and capture modes the scan ports'
+# registers sit at the end of the core tree behind the root mux, so the two groups of port registers are clocked about
+# 2 ns apart
 [[timing.offset]]
 name = ["u_tap.*"]
-reason = "test access port registers on tck from the pin, apart from the core tree that clocks the scan chains in shift mode"
+reason = "test access port registers on tck from the pin, apart from the core tree that clocks the scan chains in shift and capture modes"
 
 # scan
 [[inserted]]
@@ -87,10 +92,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis, so the synthesized netlist has no chains"
 
-# power at the dense-scene workload; the chip's TopMetal2 strap pair taps each rail onto the TopMetal1 straps at
-# x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 at mid-height, and these ten taps are the only feed points (flow/grid.tcl
-# writes the same points to the build's power_sources.toml from the floorplan)
+# power at the dense-scene workload; the chip's TopMetal2 strap pair crosses about mid-height, VDD below and VSS above
+# (10 um straps 5 um apart), and drops five taps per rail: VDD at x = W/10, 3W/10 ... 9W/10 on the VDD TopMetal1 straps
+# and the VDD strap's centre line, VSS 14 um east of each on the VSS TopMetal1 straps and the VSS strap's centre line.
+# These ten taps are the only feed points (flow/taps.tcl gives the grid stage the same points, and it stops unless
+# each lies on TopMetal1 of its own net; the floorplan check compares the two lists)
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 230.448, 773.010], ["TopMetal1", 691.344, 773.010], ["TopMetal1", 1152.240, 773.010], ["TopMetal1", 1613.136, 773.010], ["TopMetal1", 2074.032, 773.010]]
-sources.VSS = [["TopMetal1", 244.448, 773.010], ["TopMetal1", 705.344, 773.010], ["TopMetal1", 1166.240, 773.010], ["TopMetal1", 1627.136, 773.010], ["TopMetal1", 2088.032, 773.010]]
+sources.VDD = [["TopMetal1", 230.448, 765.510], ["TopMetal1", 691.344, 765.510], ["TopMetal1", 1152.240, 765.510], ["TopMetal1", 1613.136, 765.510], ["TopMetal1", 2074.032, 765.510]]
+sources.VSS = [["TopMetal1", 244.448, 780.510], ["TopMetal1", 705.344, 780.510], ["TopMetal1", 1166.240, 780.510], ["TopMetal1", 1627.136, 780.510], ["TopMetal1", 2088.032, 780.510]]

@@ -8,7 +8,9 @@ same review, and their findings join the table. Findings 24 to 33 come from the 
 BIST command copies and the point word zeroed in its pair's channel), given the changed plan, the requirements and
 the RTL before the change was written. That review also worked through the start, both aborts, ``rst_n`` during a
 run, done and fail, the functional state after a run, X after reset and the point word's data and timing, and found
-them sound, by working the cycles through rather than by a run.
+them sound, by working the cycles through rather than by a run. Findings 34 to 38 come from the review of the release
+1.1 decisions (the chip's strap pair and its taps, TopMetal2 fill outside the strap pair's corridor, and the capture
+mode), given the requirements and the plan.
 
 The last column names the testbench run (``+test=NAME``), the flow run or the sign-off check that covers the finding.
 Runs that belong to a later stage of the project are marked as not yet run.
@@ -245,3 +247,48 @@ Runs that belong to a later stage of the project are marked as not yet run.
        each followed by a point in the first cycle after ``rst_n`` against the model, and ``mbist_fault`` requires
        every fail flag to read 0 on a run after an aborted one.
      - four-state reset check on the final netlist (closing run, not yet run); ``mbist``, ``mbist_fault``
+   * - 34
+     - The plan put each rail's taps at W/10 to 9W/10; at x = 230.448 um the TopMetal1 strap is VDD (225.448 to
+       235.448 um), so a VSS tap there would short VSS to VDD at chip level, and release 1.0 also put both rails'
+       feed points at the VDD strap's height.
+     - Medium
+     - VSS taps 14 um east of each VDD tap, on the VSS strap's centre line at its own height (VDD strap's line at
+       765.510 um, VSS at 780.510 um); the grid stage stops unless every feed point lies on TopMetal1 of its own net
+       and on none of the other's.
+     - ``make taps-selftest`` (the plan's points pass; a VSS point moved onto the VDD strap and a VDD point moved onto
+       the VSS strap each fail), in CI; the floorplan check compares the sign-off's points with the grid stage's;
+       sign-off ``ir`` at the new points in release-3
+   * - 35
+     - ``scan_en`` is a case-analysis constant in every mode, so its fall after the last shift edge to some 4,800
+       scan-enable and clock-gate test-enable pins within about 24 ns, and its rise before the next shift edge, are
+       never timed, and the net never gets electrical repair.
+     - Medium
+     - In the new ``capture`` mode ``scan_en`` is free and timed as an input at 40% of the ``tck`` period; the ECO
+       and electrical stages take the mode with the others.
+     - sign-off ``slack`` and ``electrical`` in ``capture`` at every corner, release-3
+   * - 36
+     - In capture the test access port's registers take ``tck`` at the pin and the core registers about 2 ns (slow)
+       and 1 ns (fast) later, so a TAP output into the core, such as the BIST start level into its synchronizer,
+       needs 1.05 ns of data delay at fast and 2.05 ns at slow for hold; the plan had every register behind the root
+       mux.
+     - Medium
+     - The plan states the TAP's branch from the pin; the ECO stage repairs hold in ``capture``; the TAP registers
+       stay listed as clocked apart for port timing, in ``capture`` as in ``shift``. No exception is added among
+       these paths.
+     - sign-off hold in ``capture`` at every corner and the ECO stage's summary, release-3
+   * - 37
+     - A TopMetal2 obstruction outside the corridor, about 96% of the outline, would stop the chip from routing a
+       TopMetal2 net across the block anywhere else, though the requirements give the layer to the chip.
+     - Medium
+     - The abstract has no TopMetal2 obstruction; every TopMetal2 shape of the block is filler on the filler
+       datatype, which the chip removes where it routes and redraws within the kit's bounds; no signed figure but
+       the TopMetal2 density depends on it.
+     - hand-off LEF read-back (no TopMetal2 obstruction); hand-off GDS check, which fails a TopMetal2 shape that is
+       not filler or lies in the corridor (``make handoff-selftest`` plants a drawn square and a filler square in
+       the corridor)
+   * - 38
+     - Fill drawn to the outline would sit 2 um from a chip TopMetal2 wire at minimum spacing outside the edge, inside
+       the filler's 3 um clearance to drawn TopMetal2.
+     - Low
+     - TopMetal2 fill at least 3 um inside the outline, stated in the integration notes.
+     - hand-off GDS check of the inset (``make handoff-selftest`` plants a filler square at the outline's corner)

@@ -30,13 +30,20 @@ Metal5          signal routing, horizontal supply straps of 2 um in VDD and VSS 
                 2 um stripes on a 16 um pitch across every SRAM
 TopMetal1       vertical supply straps of 10 um over the core height, VDD and VSS 4 um apart, a pair every 76.815 um.
                 These straps are the supply pins
-TopMetal2       nothing: no wiring and no fill. TopMetal2 is the chip's (customer's requirements, Floorplan)
+TopMetal2       floating filler only (the filler datatype), outside the strap pair's corridor and 3 um inside the
+                outline. TopMetal2 is the chip's (customer's requirements, Floorplan)
 ==============  ======================================================================================================
 
 Signals are routed on Metal2 to Metal5 only. Every metal from Metal1 to TopMetal1 also carries density fill in the
 GDS, kept half a fill spacing inside the outline, so chip-level fill beside the block must keep the other half.
-TopMetal2 carries no shape of the block, so its density over the block, like its wiring, is the chip's: the kit's
-TopMetal2 density minimum fails on the block alone (see Open items).
+
+Every TopMetal2 shape of the block is floating filler: the kit's 5 x 10 um filler pattern at 3 um space (with 5 um
+squares in what it leaves), on the filler datatype only, over the macros too, outside the strap pair's corridor
+(Supply) and at least 3 um inside the outline, the filler's clearance to drawn TopMetal2, so that chip wiring at
+minimum spacing outside the edge stays legal. It gives TopMetal2 a global density between the kit's 25% and 70% on the
+block alone. The chip removes the filler wherever it routes TopMetal2 over the block, and redraws its own fill there
+within the kit's bounds. No signed figure but the TopMetal2 density depends on the filler: it carries no net, and the
+sign-off's extraction reads the database, not the fill.
 
 Pins
 ~~~~
@@ -64,17 +71,24 @@ Supply
 ~~~~~~
 
 ``VDD`` and ``VSS`` are pins on the TopMetal1 straps only. The chip's TopMetal2 strap pair crosses the block from east
-to west at mid-height and must drop five taps per rail through TopVia2 onto the straps, at these points:
+to west about mid-height, as two straps 10 um wide at two heights, VDD below and VSS above, 5 um apart (the kit's
+wide-line spacing), and drops five taps per rail through TopVia2 onto the TopMetal1 straps of its own net, at these
+points on each strap's centre line:
 
-====  ==================================================  =======  =====================================
-Rail  x (um)                                              y (um)   Position
-====  ==================================================  =======  =====================================
-VDD   230.448, 691.344, 1,152.240, 1,613.136, 2,074.032   773.010  W/10, 3W/10, 5W/10, 7W/10 and 9W/10
-VSS   244.448, 705.344, 1,166.240, 1,627.136, 2,088.032   773.010  14 um east of each VDD tap
-====  ==================================================  =======  =====================================
+=========  ====================================================  ========================  =================================
+Rail       Tap x (um)                                            Strap (um)                Position
+=========  ====================================================  ========================  =================================
+VDD        230.448, 691.344, 1,152.240, 1,613.136, 2,074.032     y 760.510 to 770.510,     W/10, 3W/10, 5W/10, 7W/10, 9W/10
+                                                                 centre line 765.510
+VSS        244.448, 705.344, 1,166.240, 1,627.136, 2,088.032     y 775.510 to 785.510,     14 um east of each VDD tap
+                                                                 centre line 780.510
+=========  ====================================================  ========================  =================================
 
-A VDD strap is centred on each VDD point and its VSS strap lies beside it, and the grid stage stops if a strap does
-not cover its point. These ten points are the only feed points of the block's IR analysis, so the block's figure is
+The corridor is the band across the full width from y = 757.510 to 788.510 um: both straps, the 5 um between them
+and the filler's 3 um clearance to drawn TopMetal2 on either side. The block draws nothing in it on TopMetal2, so
+the strap pair lands without any edit of the block. A VDD TopMetal1 strap is centred on each VDD tap and a VSS strap
+lies beside it under the VSS tap; the grid stage stops unless every tap lies on TopMetal1 of its own net and on none
+of the other's. These ten points are the only feed points of the block's IR analysis, so the block's figure is
 its drop below them. The block's limit is 2% per rail at 1.25 times
 the dense-scene power, which is 1.6% at the dense-scene power itself. The chip's drop down to the taps adds to the block's drop, so the chip
 must budget its own share of the chip-level limit above these points.
@@ -84,8 +98,9 @@ Keep-outs
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, less each pin shape grown by its layer's spacing. The
 chip therefore routes nothing across the block below TopMetal2, and it reaches the signal pins from outside the edge
-and the straps only from above. The LEF leaves TopMetal2 open and the GDS has no TopMetal2 shape, so the chip's
-strap pair and any other chip wiring or fill may cross the block on TopMetal2.
+and the straps only from above. The LEF has no TopMetal2 obstruction, and the GDS holds only floating filler on
+TopMetal2 (Layers), so the chip's strap pair lands in the corridor as it is, and other chip wiring may cross the block
+on TopMetal2 anywhere once the chip has removed the filler under it.
 
 Views
 -----
@@ -106,7 +121,8 @@ pin with its edge, layer and shape, the supply straps, the unconnected ports and
    * - ``noddy_clu.gds``
      - the filled layout, with the kit's full SRAM and cell layouts
      - ``gds`` (KLayout): one top cell on the die outline, nothing outside it, wiring on Metal1 to TopMetal1, fill on
-       every metal up to TopMetal1, no shape on TopMetal2, no empty SRAM cell, a label on every pin
+       every metal up to TopMetal1, on TopMetal2 filler only, none in the strap pair's corridor or within 3 um of the
+       outline, no empty SRAM cell, a label on every pin
    * - ``noddy_clu.lef``
      - abstract of class ``BLOCK``: signal pins, ``VDD`` and ``VSS`` as TopMetal1 straps, obstructions as above
      - ``lef`` (OpenROAD): size, class, every pin's layer, shape and edge, supply pins on TopMetal1 only, every layer
@@ -126,10 +142,10 @@ pin with its edge, layer and shape, the supply straps, the unconnected ports and
    * - ``noddy_clu_typ.spef``, ``noddy_clu_slow.spef``, ``noddy_clu_fast.spef``
      - parasitics of one extraction with the kit's rules, at slow and fast with ``C_UNIT`` 1.12 and 0.88 pF
      - ``spef_slow``, ``_typ``, ``_fast`` (OpenSTA): reads without a warning, every driver with a load annotated
-   * - ``noddy_clu_func.sdc``, ``noddy_clu_bist.sdc``, ``noddy_clu_shift.sdc``
+   * - ``noddy_clu_func.sdc``, ``noddy_clu_bist.sdc``, ``noddy_clu_shift.sdc``, ``noddy_clu_capture.sdc``
      - the mode's constraints as OpenSTA writes them, each budget against its reference register pin, the mean clock
        arrival per corner as comments
-     - ``sdc_func``, ``_bist``, ``_shift`` (OpenSTA): sources nothing, reads without a warning, and gives the same
+     - ``sdc_func``, ``_bist``, ``_shift``, ``_capture`` (OpenSTA): sources nothing, reads without a warning, and gives the same
        figures to the digit as the flow's constraints
    * - ``noddy_clu.scandef``
      - the eight scan chains as a DEF ``SCANCHAINS`` section, traced from the final netlist: each chain from
@@ -140,10 +156,10 @@ pin with its edge, layer and shape, the supply straps, the unconnected ports and
 
 ``make handoff-check`` repeats the checks, or only those named in ``CHECKS`` (for example ``CHECKS="lef gds"``), and
 writes their logs to ``checks/``. ``make handoff-selftest`` damages a copy of each view (cut short, arcs, nets,
-connections or constraint lines removed, a TopMetal2 square added, the slow model under the fast name, two flops of a
-chain swapped) and passes only if every damaged copy fails its check.
+connections or constraint lines removed, a TopMetal2 filler square in the strap pair's corridor, another at the
+outline's corner and a drawn TopMetal2 square, the slow model under the fast name, two flops of a chain swapped) and passes only if every damaged copy fails its check.
 
-The Liberty models come from the ``func`` mode alone, so the ``bist`` and ``shift`` modes must be timed at chip
+The Liberty models come from the ``func`` mode alone, so the ``bist``, ``shift`` and ``capture`` modes must be timed at chip
 level on the netlist with the SPEF and the hand-off SDC. The fast model uses the cells at -40 C and the SRAMs at
 -55 C, the kit's only fast SRAM corner. The slow and fast SPEF scale capacitance only, as the sign-off scales its own
 extraction, and keep the typical resistance. The flow's own SDC files source a helper of the sign-off command, so the
@@ -156,19 +172,20 @@ Clocks and modes
 Clock       Pin                      Period       Reaches
 ==========  =======================  ===========  =====================================================================
 ``clk``     north, northeast corner  8.696 ns     everything but the test access port, through ``clu_clock_mux``
-``tck``     north                    40 ns        the test access port, and in scan shift the whole core
+``tck``     north                    40 ns        the test access port, and in scan shift and capture the whole core
 ==========  =======================  ===========  =====================================================================
 
 The two clocks are asynchronous. Every crossing goes through a two-stage synchronizer or a capture qualified by
 one, and is bounded to one ``clk`` period.
 
-==========  =====================================================================  ================================
-Mode        Case analysis                                                          Timed at
-==========  =====================================================================  ================================
-``func``    ``scan_mode`` 0, ``scan_en`` 0, BIST select registers 0                ``clk`` 8.696 ns, ``tck`` 40 ns
-``bist``    ``scan_mode`` 0, ``scan_en`` 0, BIST select registers 1                ``clk`` 8.696 ns, ``tck`` 40 ns
-``shift``   ``scan_mode`` 1, ``scan_en`` 1                                         every register on ``tck`` at 40 ns
-==========  =====================================================================  ================================
+===========  =====================================================================  ================================
+Mode         Case analysis                                                          Timed at
+===========  =====================================================================  ================================
+``func``     ``scan_mode`` 0, ``scan_en`` 0, BIST select registers 0                ``clk`` 8.696 ns, ``tck`` 40 ns
+``bist``     ``scan_mode`` 0, ``scan_en`` 0, BIST select registers 1                ``clk`` 8.696 ns, ``tck`` 40 ns
+``shift``    ``scan_mode`` 1, ``scan_en`` 1                                         every register on ``tck`` at 40 ns
+``capture``  ``scan_mode`` 1, ``scan_en`` free, timed as an input                   every register on ``tck`` at 40 ns
+===========  =====================================================================  ================================
 
 The BIST select is held on the output pins of ``u_mbist.bist_sel_q`` and of every command copy's ``select_q``, so a
 chip-level ``bist`` mode must keep that case analysis from ``noddy_clu_bist.sdc``. Every mode uses a setup
@@ -198,7 +215,12 @@ Ports                                                                    Directi
 ``trst_n``                                                               in         none     40.0, a path bound
 =======================================================================  =========  =======  ===================
 
-In ``shift`` every input and output has 16.0 ns against ``tck``, and ``rst_n`` and ``trst_n`` are bounded to 40 ns.
+In ``shift`` and ``capture`` every input and output has 16.0 ns against ``tck``, ``scan_en`` among them in
+``capture``, and ``rst_n`` and ``trst_n`` are bounded to 40 ns. In both modes the core registers take ``tck`` behind
+the root multiplexer at the end of the core tree, and the test access port's registers straight from the pin, so the
+two groups are clocked about 2 ns (slow) and 1 ns (fast) apart; the sign-off lists the test access port's registers
+as clocked apart for port timing. The paths between the two groups are on one clock in ``capture`` and are timed
+without an exception.
 The constraints assume an ``sg13g2_buf_4`` driving every input, 10 fF on every pin and 20 fF on the stream outputs.
 A stronger load or weaker driver at chip level must be timed with the models.
 
@@ -228,8 +250,11 @@ gates (``sg13g2_slgcp_1``) take ``scan_en`` as test enable. With ``scan_mode`` a
 core register on ``tck`` and the reset synchronizer passes ``rst_n`` straight to the registers, so ``rst_n`` must be
 held high while shifting and capturing. The test access port registers and the reset synchronizer are not on a chain,
 and the SRAMs are covered by the BIST. Each chain ends on a flop with a working reset, so ``scan_out`` is known after
-``rst_n`` in mission use. Shift is timed at 25 MHz in the ``shift`` mode. No mode times the capture cycle
-(``scan_mode`` 1, ``scan_en`` 0) on its own. ``make scan-shift`` simulates a shift through every chain of the final
+``rst_n`` in mission use. A scan test shifts in the ``shift`` mode (``scan_mode`` 1, ``scan_en`` 1) and captures
+in the ``capture`` mode (``scan_mode`` 1, ``scan_en`` free), both at 25 MHz on ``tck``: ``scan_en`` falls after the
+last shift edge, one or more capture edges follow, and ``scan_en`` rises before the next shift edge, each change at
+most 16.0 ns (40% of the period) after the mean arrival of ``tck`` at the registers. The ``capture`` mode times
+that change to every scan-enable and clock-gate test-enable pin, and the capture edge's paths. ``make scan-shift`` simulates a shift through every chain of the final
 netlist. The hand-off view ``noddy_clu.scandef`` gives each chain's flops in shift order (closing-2: seven chains of
 966 flops and one of 965, 7,727 in all, 1,996 cycles to flush all eight in the simulated shift).
 

@@ -323,9 +323,12 @@ the two. A cell with inputs from two pairs, such as the OR of the point words, i
 before repair, so that repair and hold cells can still be placed beside the bank pins. Inputs are on the west edge, outputs on the south edge between M0 and P0, and test pins on
 the north edge, with ``clk`` and ``rst_n`` at the northeast corner. Signals use Metal1 to Metal5. The grid has
 standard-cell rails on Metal1, horizontal Metal5 straps, vertical TopMetal1 straps and Metal5 stripes across each
-macro's Metal4 supply pins. The chip's TopMetal2 strap pair drops five taps a rail onto the TopMetal1 straps at
-x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 at mid-height, and these ten points are the only feed points of the IR
-analysis. The limit is 2% at 1.25 times the dense-scene power, so 1.6% at that power itself.
+macro's Metal4 supply pins. The chip's TopMetal2 strap pair crosses east to west about mid-height as two straps of
+10 um, VDD below and VSS above, 5 um apart, and drops five taps a rail onto the TopMetal1 straps of its own net: VDD at
+x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 on the VDD strap's centre line (y = 765.510 um), VSS 14 um east of each on
+the VSS strap's centre line (y = 780.510 um). These ten points are the only feed points of the IR analysis. The limit
+is 2% at 1.25 times the dense-scene power, so 1.6% at that power itself. TopMetal2 is the chip's: the block draws
+nothing on it but floating filler, outside a corridor that holds the strap pair (Power grid).
 
 Clocks, resets and modes
 ------------------------
@@ -334,7 +337,7 @@ Clocks, resets and modes
 Clock             Pin          Period       Reaches
 ================  ===========  ===========  ===================================================================
 ``clk``           north edge   8.696 ns     everything but the test access port, through ``clu_clock_mux``
-``tck``           north edge   40 ns        the test access port, and in scan shift the whole core
+``tck``           north edge   40 ns        the test access port, and in scan shift and capture the whole core
 ================  ===========  ===========  ===================================================================
 
 ================  ====================================================  ========================================
@@ -343,7 +346,17 @@ Mode              Case analysis                                         Timed at
 ``func``          ``scan_mode`` 0, ``scan_en`` 0, BIST selects 0        ``clk`` 8.696 ns, ``tck`` 40 ns
 ``bist``          ``scan_mode`` 0, ``scan_en`` 0, BIST selects 1        ``clk`` 8.696 ns, ``tck`` 40 ns
 ``shift``         ``scan_mode`` 1, ``scan_en`` 1                        every register on ``tck`` at 40 ns
+``capture``       ``scan_mode`` 1, ``scan_en`` free, an input            every register on ``tck`` at 40 ns
 ================  ====================================================  ========================================
+
+In ``capture`` ``scan_en`` is timed as an input at 40% of the ``tck`` period, like every other port in the two scan
+modes, so its fall after the last shift edge and its rise before the next are timed to every scan-enable and
+clock-gate test-enable pin, and the net gets electrical repair. The core registers take ``tck`` behind the root
+multiplexer at the end of the core tree (about 2 ns at slow, 1 ns at fast), while the test access port's registers
+take it straight from the pin. The paths between the two groups are on one clock in this mode and are timed like any
+other path, with no exception: the BIST start level into its synchronizer's first stage needs about 2.05 ns of data
+delay at slow and 1.05 ns at fast to meet hold, which the ECO stage adds. The sign-off lists the test access port's
+registers as clocked apart for port timing in both scan modes.
 
 ``rst_n`` resets the ``clk`` domain, asserted asynchronously and released through ``clu_reset_sync``. In
 ``scan_mode`` the synchronizer passes ``rst_n`` straight through and its two flops stay off the scan chains, so
@@ -389,8 +402,11 @@ TopMetal1          strap pairs 10 um wide, 4 um apart, at a pitch of W/30 (76.81
 Metal5 on macros   stripes 2 um wide at a pitch of 16 um across each macro's Metal4 supply pins
 =================  ===========================================================================================
 
-The chip's taps fall at x = W/10 + kW/5, so a pitch of W/30 divides their spacing six times and the offset puts a
-VDD strap on each tap, with its VSS strap beside it. Each rail meets a TopMetal1 strap through a stack four cuts
+The chip's VDD taps fall at x = W/10 + kW/5, so a pitch of W/30 divides their spacing six times and the offset puts
+a VDD strap on each VDD tap, with its VSS strap beside it under the VSS tap 14 um east. The chip's TopMetal2 straps
+(10 um, VDD below VSS, 5 um apart) run at two heights about mid-height, and each rail's taps lie on its own strap's
+centre line; the grid stage stops unless every feed point lies on TopMetal1 of its own net and on none of the
+other's, and ``make taps-selftest`` sees that check fail on points moved onto the other net. Each rail meets a TopMetal1 strap through a stack four cuts
 wide, because stacks as wide as the strap closed Metal2 to Metal5 and left 126 shorts after routing (run route-1).
 The IR limit of 2% at 1.25 times the dense-scene power is 1.6% at that power itself, and the ten taps are the only
 feed points of the analysis.
@@ -419,15 +435,19 @@ for at most three rounds of changes, while its search lists a driver. In the rel
 drivers, then 16, then found none, and took setup at slow from -0.309 ns after the ECO stage to +0.061 ns, which
 is the block's whole setup margin at slow (0.7% of the period).
 
-Fill covers Metal1 to TopMetal1. TopMetal2 is the chip's, so the block leaves it empty and the kit's global
-TopMetal2 density rule (TM2.c) is left to the chip, with its strap pair and its own fill.
+Fill covers Metal1 to TopMetal2. On TopMetal2, which is the chip's, the block draws floating filler alone: the kit's
+5 x 10 um filler pattern at 3 um space on the filler datatype, over the macros too, at least 3 um inside the outline
+and nowhere in the corridor from y = 757.510 to 788.510 um, which holds the chip's two straps, the 5 um between them
+and the filler's 3 um clearance to drawn TopMetal2 on either side. The abstract has no TopMetal2 obstruction, and the
+chip removes the filler where it routes TopMetal2 over the block. The ECO and electrical stages judge all four modes.
 
 Test
 ----
 
 The memory BIST runs March C- at speed on all 15 macros through the command copies and the wrappers' multiplexers,
 whose paths the ``bist`` mode times. The copies delay the macro select and every command by one cycle, so the select
-still leads the first BIST access by a cycle and the stream ports close at least two cycles ahead of it. Full scan uses 8 chains shifted at 25 MHz from ``tck``. Flops are swapped for ``sg13g2_sdfrbp`` cells
+still leads the first BIST access by a cycle and the stream ports close at least two cycles ahead of it. Full scan uses 8 chains shifted at 25 MHz from ``tck`` in the ``shift`` mode and captured in the
+``capture`` mode, both timed by the sign-off. Flops are swapped for ``sg13g2_sdfrbp`` cells
 after synthesis and stitched by placement. The test access port registers and the reset synchronizer are not on a
 chain, and no chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 ``clu_clock_gate``, with their test enable on ``scan_en``.

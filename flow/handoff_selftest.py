@@ -83,6 +83,16 @@ def with_topmetal2(check, where, datatype):
             return channel.read()
 
 
+def with_topmetal2_obstruction(check):
+    text = text_of(check)
+    match = re.search(r"^(\s*)OBS\s*$", text, re.M)
+    if not match:
+        sys.exit(f"selftest: no OBS section in {check}")
+    indent = match.group(1)
+    added = f"\n{indent}  LAYER TopMetal2 ;\n{indent}    RECT 0 0 100 100 ;"
+    return text[:match.end()] + added + text[match.end():]
+
+
 def swapped_flops(check):
     lines = text_of(check).splitlines(keepends=True)
     members = [index for index, line in enumerate(lines) if "( IN SCD )" in line]
@@ -96,6 +106,7 @@ def swapped_flops(check):
 # each check and the damage it must catch
 damages = [
     ("lef", "the second half cut off", lambda: truncate("lef")),
+    ("lef", "a 100 um TopMetal2 obstruction added", lambda: with_topmetal2_obstruction("lef")),
     ("netlist", "the second half cut off", lambda: truncate("netlist")),
     ("netlist_pg", "the VDD connections removed", lambda: text_of("netlist_pg").replace(".VDD(VDD),", "")),
     ("gds", "the second half cut off", lambda: truncate("gds")),

@@ -48,7 +48,10 @@ model = ["tb/clu_memory_watch.sv", "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
-# crossings
+# crossings. In shift and capture every register is on tck (the core registers behind the root mux, the test access
+# port's from the pin), so the crossings below lie inside one clock there: those paths are timed as paths, with no
+# exception, and the ECO stage repairs their hold in capture (the BIST start level into its synchronizer's first
+# stage); rst_n passes the reset synchronizer straight through in both modes and is bounded to one tck period
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

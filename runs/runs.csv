@@ -85,3 +85,6 @@ bist-final-5,memory BIST with the PDK's macro models on the final netlist,,,,,,,
 empty-1,make route-detail in a clean clone of v1.0 with build/ linked to an empty folder; stopped by hand at the first global route,,,,,,1031173,57.8,synthesis to the tree build equal to release-2's chain to the byte; tree repair stage mirrored 23099 instances against the release chain's 23098 so 4_1_cts.odb differs
 repeat-1,scripts/probe_mirroring.sh on the release chain's 4_0_clock.odb,,,,,,,,database before the mirroring pass equal in every run; the pass gives 23098 or 23099 at 8 threads in one invocation; 23098 at 1 thread; 23099 alone in fresh sessions (3 of 3); cause inside the tool not traced
 empty-2,make cts and make route-global in empty-1's folder with the tree repair stage on one thread (commit after v1.0),-0.521,-0.6,0.050,0,,1038474,58.0,tree repair mirrored 23098; 4_1_cts.odb and the global and detailed route databases (to 5_2_route.odb; 0 violations; 264 antenna nets before the antenna stage) equal the release chain's to the byte; later stages not run
+idle-1,make signoff of bd6b5cd from an empty folder on an idle machine of this kind (reported with the release 1.1 work order; not run here),0.061,,0.051,0,,,,3 h 17 min (flow to the filled GDS 2 h 27 min); figures equal release-2's record in runs/signoff.csv; stage digests in runs/repeat-2.rst
+empty-3,make route-antenna from an empty folder (started at bd6b5cd; release 1.1 commits landed while it ran without changing any stage's result),,,,0,0,1038474,58.0,every stage digest from synthesis to 5_3_antenna.odb equals idle-1's; tree repair mirrored 23098; stage times no longer than idle-1's
+capture-1,capture mode measured on empty-3's antenna database with the ECO stage's session script (no repair in it before),4.503,0,-0.012,,,,,hold under margin: 34 endpoints at fast (BIST select copies into their macros) 1 at typical; TAP start into its synchronizer +0.115 ns at fast; repair on the estimate leaves hold +0.050 ns at fast with 124 cells

@@ -133,7 +133,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (`.ci/run`): model tests, case regeneration check, the four-state reset check on the RTL, `signoff` lock, design, bench, coverage and mutants, the flow through placement with the early sign-off run and the floorplan check, and the scan shift through the placed netlist |
+| `make test` | the CI run (`.ci/run`): model tests, case regeneration check, the four-state reset check on the RTL, `signoff` lock, design, bench, coverage and mutants, the flow through placement with the early sign-off run and the floorplan check, the grid stage's feed-point check with its planted faults (`make taps-selftest`), and the scan shift through the placed netlist |
 | `make bench` | builds and runs the testbench with Verilator |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global and detailed placement, a database per stage |
 | `make route-global` | the clock tree, hold and setup repair, the first global route with a repair on its parasitics (`route-global-first`), then a fresh global route with a second repair, a session each |
@@ -149,6 +149,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `make scan-shift NETLIST=...` / `make xcheck [NETLIST=...]` | the scan shift through every chain / the four-state reset check |
 | `make paths` | the failing paths of the placed design, by unit |
 | `scripts/probe_mirroring.sh CLOCK_DB OUT [THREADS...]` | the tree repair stage run with a database before each step, and its mirroring pass alone in fresh sessions, with each database's hash (runs/repeat-1.rst); it judges nothing |
+| `make taps-selftest [CHECK_DB=...]` | the grid stage's feed-point check (`flow/taps.tcl`) on the grid database: the plan's ten taps pass, and a VSS tap moved onto the VDD strap and a VDD tap moved onto the VSS strap each fail |
 | `make model-check` | regenerates the test cases and compares them with the committed ones |
 
 ## Layout of the repository

@@ -53,6 +53,48 @@ the byte through the antenna stage, and the tree repair stage gives the release 
 stage is reported as release-2's; empty-3 did not run those stages, because the ECO and electrical stages of release
 1.1 take the new ``capture`` mode and so differ from release 1.0's by design.
 
+The release run of 1.1 and the environment
+------------------------------------------
+
+The release run release-3 (``make signoff`` in a clean clone of commit 7f053f3 from an empty folder) repeats every
+digest above through the tree build (``4_0_clock.odb``), but its tree repair stage, on one thread as in empty-3,
+mirrored 23,099 instances and wrote ``6ca9ad3f8de9``, the other of the two results that repeat-1 found, and every
+later stage differs from empty-3's. Between empty-3 and release-3 the stage's command, inputs and thread count are the
+same; what differs is the process environment, since flow/config.mk exports three more variables from commit e9aa59a
+on (the strap pair's sizes).
+
+Probe: the stage's own command, one thread, one run after another, on the release chain's ``4_0_clock.odb`` in a
+scratch folder, with the flow's variables and one more variable of N characters. First by hand, with the variables
+set by a shell script:
+
+======================  ===========  =============  ==============
+Extra variable          Runs         Mirrored       Result
+======================  ===========  =============  ==============
+none                    2            23,098         9bdd085e0982
+10 characters           3            23,098         9bdd085e0982
+40, 60 characters       1 each       23,098         9bdd085e0982
+100 characters          3            23,099         6ca9ad3f8de9
+1,000, 5,000            1 each       23,099         6ca9ad3f8de9
+======================  ===========  =============  ==============
+
+Then with the committed probe, ``make probe-environment LENGTHS="none 10 100 10 100 1000"``
+(``scripts/probe_environment.sh``), where make sets a different base environment::
+
+  run 0, extra variable none: Mirrored 23099 instances; result 6ca9ad3f8de9
+  run 1, extra variable 10: Mirrored 23099 instances; result 6ca9ad3f8de9
+  run 2, extra variable 100: Mirrored 23098 instances; result 9bdd085e0982
+  run 3, extra variable 10: Mirrored 23099 instances; result 6ca9ad3f8de9
+  run 4, extra variable 100: Mirrored 23098 instances; result 9bdd085e0982
+  run 5, extra variable 1000: Mirrored 23098 instances; result 9bdd085e0982
+
+For one environment the result repeats; another environment can flip it, in either direction. So the mirroring pass's choice depends on
+the session's memory layout, which the environment shifts (repeat-1's "session state"), and one thread does not pin
+it: the fix of commit f3dd07d made the result repeat only while the environment stayed the same. The release chain's
+layout from the tree repair stage on is therefore release-3's own, and whether it closes is judged by its own
+sign-off. Not done: making the stage independent of the environment (for example by leaving the mirroring pass out,
+which changes the layout, or by running the stage under a fixed environment, which the checkout's path still
+shifts).
+
 Time from an empty folder
 -------------------------
 

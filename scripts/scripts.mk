@@ -1,4 +1,4 @@
-.PHONY: scan-shift xcheck own-checks bist-final bist-final-selftest taps-selftest
+.PHONY: scan-shift xcheck own-checks bist-final bist-final-selftest taps-selftest probe-environment
 
 # scan shift through every chain of a gate-level netlist or database, the routed netlist unless NETLIST is given
 scan-shift:
@@ -19,6 +19,10 @@ bist-final-selftest:
 # the grid stage's feed-point check on the grid database: the plan's points pass, points moved onto the other net fail
 taps-selftest:
 	CHECK_DB=$(or $(CHECK_DB),$(FLOW_BUILD)/results/2_3_grid.odb) openroad -exit -no_init -no_splash scripts/taps_selftest.tcl
+
+# the tree repair stage's result against the size of the process environment (runs/repeat-2.rst); judges nothing
+probe-environment:
+	scripts/probe_environment.sh $(or $(CLOCK_DB),$(FLOW_BUILD)/results/4_0_clock.odb) $(or $(OUT),build/probe_environment) $(LENGTHS)
 
 # the project's own checks on the final layout, each run even when an earlier one fails; a summary line each
 FINAL_DB := build/flow/results/6_final.odb

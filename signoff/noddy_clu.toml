@@ -76,6 +76,14 @@ from = ["u_mbist.fail_q"]
 to = ["u_tap.dr_q"]
 reason = "the BIST fail flags enter the status register only while the synchronized done is high, after which they no longer change"
 
+# capture searches the capture edge's paths with scan_mode 1, where the reset synchronizer passes rst_n straight to
+# the core registers' resets (shift is not searched: it only shifts the chains)
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in scan capture, as in shift, the reset synchronizer passes rst_n straight to the core registers (scan_mode 1), so that the tester holds the reset; rst_n stays high while shifting and capturing (integration notes, Scan), and its path is bounded to one tck period by the capture SDC's set_max_delay"
+
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]

@@ -418,8 +418,9 @@ The flow runs as a chain of stages, each a database: synthesis, floorplan, scan 
 placement with the bank channels fenced, detailed placement, clock tree, repair after the tree, two global routes
 each followed by repair, decap in the rows' gaps, detailed routing, three rounds of antenna repair, the ECO stage,
 the electrical stage, the final database and the filled GDS. Decap goes in before detailed routing, because the
-kit's decap cells placed after it break M1.b. The tree repair stage runs on one thread, since its mirroring pass otherwise gives one of two
-results from the same database (run repeat-1); the other stages run on 8 threads and the detailed router on 14.
+kit's decap cells placed after it break M1.b. The tree repair stage runs on one thread (run repeat-1); its mirroring pass still gives one of two
+results from the same database, chosen by the process environment (run repeat-2), so a rebuild repeats the release
+layout only in the same environment. The other stages run on 8 threads and the detailed router on 14.
 
 The ECO stage extracts the routed layout at three corners and repairs hold, setup and slew in every mode, places the
 new cells legally, routes their nets again and extracts once more, for two rounds. Its repair judges each net on a
@@ -431,9 +432,9 @@ the reroute moves a load. A size is taken only when its limit holds the load wit
 goes at the driver. Every other gate on a failing setup path at slow whose delay exceeds 0.25 ns, a flop's or a
 memory's output aside, is resized one step up and never buffered (run release-1 left the mask memory's read into the
 linker at -0.047 ns through buffers of 0.28 ns on routed wire, each well under its slew limit). The stage repeats,
-for at most three rounds of changes, while its search lists a driver. In the release run release-2 it changed 113
-drivers, then 16, then found none, and took setup at slow from -0.309 ns after the ECO stage to +0.061 ns, which
-is the block's whole setup margin at slow (0.7% of the period).
+for at most three rounds of changes, while its search lists a driver. In the release run release-3 it changed 96
+drivers, then 15, then 1, then found none, and took setup at slow from -1.742 ns after the ECO stage to +0.122 ns,
+which is the block's whole setup margin at slow (1.4% of the period).
 
 Fill covers Metal1 to TopMetal2. On TopMetal2, which is the chip's, the block draws floating filler alone: the kit's
 5 x 10 um filler pattern at 3 um space on the filler datatype, over the macros too, at least 3 um inside the outline

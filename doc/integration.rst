@@ -299,8 +299,8 @@ Release 1.1 comes from the release run release-3 (runs/release-3.rst): ``make si
 Its whole sign-off run ended in SIGNOFF PASS with 29 checks passed, every mode (``func``, ``bist``, ``shift`` and
 ``capture``) at every corner among them, and TopMetal2 at 46.32% of the die from the block's filler alone, inside the
 kit's 25% to 70%. The release bars, ``signoff run --release`` on the same layout after its record was committed,
-ended in @@RELEASE_VERDICT@@ (release-signoff-3). Every own check, the hand-off views (handoff-7) and the memory BIST
-with the PDK's models (bist-final-6) @@HANDOFF_BIST@@ on the same layout. The kit's SRAM layouts are taken by the drc
+ended in SIGNOFF PASS with 30 checks passed (release-signoff-3). Every own check, the hand-off views (handoff-7) and the memory BIST
+with the PDK's models (bist-final-6) pass on the same layout. The kit's SRAM layouts are taken by the drc
 check as black boxes and are not checked inside.
 
 .. checklist begin

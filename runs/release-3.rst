@@ -127,3 +127,45 @@ Metal5 56.13%, TopMetal1 51.60%, TopMetal2 46.32%.
 The run wrote its figures to runs/signoff.csv (--record); commit a5a1c93 holds them. The congestion picture of the
 chain's last global route is runs/grt-release-3.png (``make congestion``), and the floorplan runs/floorplan-release-3.png
 (``make floorplan-picture``), both in the clone after the run.
+
+Hand-off views and BIST on the same layout
+------------------------------------------
+
+In the same clone at commit a5a1c93, after the sign-off run and beside the release bars' run:
+
+- handoff-7: ``make handoff`` read back 15 of 15 views, ``noddy_clu_capture.sdc`` among them; the GDS check found
+  only TopMetal2 filler, none in the corridor or within 3 um of the outline, and the LEF check no TopMetal2
+  obstruction. The ``clk`` to ``m_axis_pt_tvalid`` arc of the slow model is 4.958 against 4.910 ns of full path
+  (+1.0%), typical 3.036 against 3.006 ns (+1.0%), fast 1.962 against 1.942 ns (+1.0%). ``make handoff-selftest``:
+  20 of 20 damaged views caught, among them a TopMetal2 filler square in the strap pair's corridor, one at the
+  outline's corner, a drawn TopMetal2 square, a TopMetal2 obstruction in the LEF, and the capture SDC without the
+  input delays of ``scan_en``.
+- bist-final-6: ``make bist-final`` with the PDK's macro models passes on all 15 macros (test=mbist, three
+  readouts), and the faults planted in u_bank6, u_flag1, u_flag2, u_mask and u_parent are flagged by their own macros
+  alone (976 s).
+
+The release bars (release-signoff-3)
+------------------------------------
+
+``signoff run signoff/noddy_clu.toml --release -j 8 --out ...`` in the clone at commit a5a1c93, on the same layout,
+after the record above was committed, from 06:22 to 06:48, beside the hand-off views and the BIST run. Verdict::
+
+  SIGNOFF PASS noddy_clu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Excerpt::
+
+  PASS  drc          3 of 3 items passed, 1537 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist,
+        RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       17 of 17 items passed, 0 s
+
+Every check that the plain run passed passed again, and the record's 17 figures lie within their bounds of the
+committed record. The kit's extra drc rules were run by the plain sign-off run above and not by this one.
+
+Release 1.1
+-----------
+
+The block is released as version 1.1 from this run and is signed off: SIGNOFF PASS from ``make signoff`` and from
+``--release`` on the same layout, with every own check passing. The tag ``v1.1`` stands on the README commit that
+records this run.

@@ -88,3 +88,7 @@ empty-2,make cts and make route-global in empty-1's folder with the tree repair 
 idle-1,make signoff of bd6b5cd from an empty folder on an idle machine of this kind (reported with the release 1.1 work order; not run here),0.061,,0.051,0,,,,3 h 17 min (flow to the filled GDS 2 h 27 min); figures equal release-2's record in runs/signoff.csv; stage digests in runs/repeat-2.rst
 empty-3,make route-antenna from an empty folder (started at bd6b5cd; release 1.1 commits landed while it ran without changing any stage's result),,,,0,0,1038474,58.0,every stage digest from synthesis to 5_3_antenna.odb equals idle-1's; tree repair mirrored 23098; stage times no longer than idle-1's
 capture-1,capture mode measured on empty-3's antenna database with the ECO stage's session script (no repair in it before),4.503,0,-0.012,,,,,hold under margin: 34 endpoints at fast (BIST select copies into their macros) 1 at typical; TAP start into its synchronizer +0.115 ns at fast; repair on the estimate leaves hold +0.050 ns at fast with 124 cells
+release-3,make signoff from an empty folder in a clean clone of 7f053f3 (brought to 5297649 during the ECO stage: one crossing entry in the sign-off configuration),0.122,0,0.049,0,0,1041418,58.1,SIGNOFF PASS 29 passed; tree repair mirrored 23099 (environment); ECO 80 min left -1.742 ns; electrical 72 min (96 then 15 then 1 then 0 drivers) to +0.122 ns; own checks pass (slow skew 0.548 ns; insertion 2.812 ns); IR VDD 0.349% at the new taps; TopMetal2 46.32%; 4 h 15 min from empty
+handoff-7,hand-off views,,,,,,,,release-3 final database: 15 of 15 views read back (capture SDC among them); clk to m_axis_pt_tvalid arc +1.0% at slow typical and fast; selftest 20 of 20 damaged views caught (TopMetal2 filler in the corridor and at the edge; a drawn TopMetal2 square; a TopMetal2 obstruction in the LEF)
+bist-final-6,memory BIST with the PDK's macro models on the final netlist,,,,,,,,release-3 netlist: all 15 flags clear; faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 976 s
+release-signoff-3,signoff run --release on release-3's layout at a5a1c93,0.122,0,0.049,0,0,,,SIGNOFF PASS 30 passed; record 17 of 17 within bounds; 26 min

@@ -6,110 +6,109 @@ core points are joined by union-find four columns behind the counting pass, and 
 cluster label. Cluster records and configuration read-back leave on a 32-bit stream. The block is one flat level,
 `noddy_clu`, on IHP SG13G2 at 115 MHz, with 15 SRAM macros and four distance lanes.
 
-![floorplan of run release-2](runs/floorplan-release-2.png)
+![floorplan of run release-3](runs/floorplan-release-3.png)
 
-The picture is the floorplan of the release run release-2's final database, with the supply grid hidden: the ten
+The picture is the floorplan of the release run release-3's final database, with the supply grid hidden: the ten
 line-buffer banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the channels between
 them, the flag memories F0 to F2 on the east edge below the clock corner, the mask memory M0 and the parent table P0
 on the south edge, and the standard cells coloured by unit. Earlier layouts' pictures are in `runs/`.
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0, tagged `v1.0`. Its figures come from the release run release-2: `make signoff` in a clean clone of
-commit 9cec1e1, then `signoff run signoff/noddy_clu.toml --release` in the same clone at commit 02c96f2, which adds
-only that run's record (runs/signoff.csv), on the same layout; `make handoff`, `make handoff-selftest` and `make
-bist-final` ran in the same clone on the same layout (runs/release-2.rst). The tagged commit differs from 9cec1e1 in
-records and documents only. Commits after the tag add records and run the tree repair stage on one thread
-(runs/repeat-1.rst), which v1.0's flow does not.
+Version 1.1, tagged `v1.1`. Its figures come from the release run release-3: `make signoff` in a clean clone of
+commit 7f053f3 with build/ linked to an empty folder, brought during its ECO stage to commit 5297649, which adds one
+crossing entry to the sign-off configuration and nothing that a flow stage reads (runs/release-3.rst); then
+`signoff run signoff/noddy_clu.toml --release` in the same clone at commit a5a1c93, which adds only that run's
+record (runs/signoff.csv), on the same layout; `make handoff`, `make handoff-selftest` and `make bist-final` in the
+same clone on the same layout.
 
-Verdict: **not signed off.** `make signoff` ends in SIGNOFF OPEN (28 checks passed, 5 not applicable, drc open on
-one pending row), and `signoff run --release` ends in SIGNOFF FAIL (29 checks passed, record among them, 4 not
-applicable, drc failed on that row alone, since nothing may stay open under `--release`). The one open item is the
-kit's global TopMetal2 density minimum (TM2.c, 25%), at 0.00% on the block alone, because the customer's
-requirements (Floorplan) give TopMetal2 to the chip; the chip's strap pair and fill are to meet it. Every other
-check of the sign-off and every own check passes on that layout. The other open items below are weaknesses that no
-check fails.
+Verdict: **signed off.** `make signoff` ends in SIGNOFF PASS (29 checks passed, 5 not applicable), with every own
+check passing on the same layout, and `signoff run --release` ends in SIGNOFF PASS (30 checks passed, record among
+them, 4 not applicable). signoff/pending is empty. The weaknesses that no check fails are listed under Status.
+
+Release 1.0 (tag `v1.0`, runs/release-2.rst) was not signed off: the kit's TopMetal2 density minimum failed on the
+block alone (0.00%), and no mode timed scan capture. Release 1.1 changes from it (plan, Release 1.1 decisions;
+design review, findings 34 to 38):
+
+- The chip's TopMetal2 strap pair lies at two heights, VDD below (centre line y = 765.510 um) and VSS above
+  (780.510 um), 10 um straps 5 um apart; each rail's five taps lie on its own strap's line and on its own net's
+  TopMetal1 straps, and the grid stage stops otherwise (`make taps-selftest` sees it fail on taps moved onto the
+  other net).
+- TopMetal2 carries the kit's filler pattern, floating, outside the corridor that holds the strap pair (y = 757.510
+  to 788.510 um) and 3 um inside the outline; the abstract has no TopMetal2 obstruction. The TM2.c pending row is
+  gone, and signoff/pending is empty.
+- A fourth mode, `capture` (`scan_mode` 1, `scan_en` free and timed as an input at 40% of the `tck` period), is
+  signed at every corner and repaired by the ECO and electrical stages.
 
 ## Where the figures come from
 
-The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689). Figures marked release-2 are
-the release run above. Its build folder started empty at commit 8434a4b (release-1's start); every stage whose
-inputs' content was unchanged since was kept by its content hash, so synthesis to the ECO stage are release-1's
-(runs/release-1.rst) and the electrical stage, the final database, the GDS, the sign-off and the own checks are
-release-2's. The release run's folder was therefore not empty at its own start: a `make signoff` from an empty
-folder takes about 7 hours on this machine by the stage logs' times (the ECO stage 91 min, the electrical stage 84
-min, the sign-off run 83 min, and the stages before them about 2 h 40 min), longer than a session may run, so the
-chain ran across sessions and each stage was redone only when its inputs' content changed. Closing-2 was `make
-final` started with an empty build folder on another machine, whose chain is byte for byte release-2's through the
-tree build (see the open item on inexact repeats); the table gives release-2's own chain's stage figures instead,
-marked "release-2 chain", from the stage summaries in its build folder. The testbench, the model and the cases are
-unchanged since commit 1c64c49. Every run is listed in `runs/runs.csv` with its record in `runs/`.
+The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689); release 1.1 changes no RTL.
+Figures marked release-3 are the release run above, whose build folder started empty at 02:11 on 2026-12-24 and ran
+in one go; every stage and the sign-off are its own. A run of `make signoff` from an empty folder takes about 3 h 20
+min on an idle machine of this kind for release 1.0's flow (idle-1) and took 4 h 15 min for release 1.1's, whose ECO
+and electrical stages time four modes (runs/repeat-2.rst gives the stage times, and why release 1.0's record of about
+7 hours held only for a machine shared with other runs). The testbench, the model and the cases are unchanged since
+commit 1c64c49. Every run is listed in `runs/runs.csv` with its record in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, dense scene (`cycles_per_kpoint`) | 11,000 or less | 7,477 | release-2 (bench `test=workload`) |
+| Throughput, dense scene (`cycles_per_kpoint`) | 11,000 or less | 7,477 | release-3 (bench `test=workload`) |
 | Linker budget, dense scene | 8,000 or less | 7,477 (the block's pace) | bench `test=workload` |
-| Logic cells, buffers and ties aside (requirements' estimate 32,000) | LANES nearest 32,000 | 40,066 at LANES 4, the fewest that meet the throughput (38,854 at the first freeze); the sign-off's size check counts 40,102 on the same synthesized netlist by its own rule | synthesis of fc28640; release-2 |
-| Die area | 3,562,000 to 3,563,500 um2 | 2,304.48 x 1,546.02 um, 3,562,772 um2 | release-2 (goals) |
-| Utilization | 52% at the start | 52.5% after scan, 54.6% placed, 57.8% after the tree, 58.0% routed | release-2 chain (stage summaries) |
-| Placed setup, slow corner, ideal clock | within 5% of the period (-0.435 ns) | -0.435 ns at three digits, so the margin to the bound is not resolved | release-2 chain (detailed placement) |
-| Global route, overflow; setup / hold after repair | none | 0 gcells in every region; -0.521 ns / +0.050 ns (the ECO and electrical stages close setup on the routed layout) | release-2 chain (global route) |
-| Detailed route | no violation | 0 violations; 264 antenna nets, 1 after three antenna rounds, 0 after the ECO stage | release-2 chain (detailed route, antenna stage) |
-| ECO stage, slow corner | no violation | three rounds: setup func -2.307, -0.305, -0.309 ns; hold met in every mode and corner | release-1 (kept by release-2) |
-| Electrical ECO stage | no violation | three rounds: 113, 16, then 0 drivers; router 0 violations, 0 antenna nets; setup func -0.309 to +0.061 ns at slow | release-2 |
-| Setup, every mode, extracted, slow / typical / fast | no violation | func and BIST +0.061, +1.776, +2.496 ns; shift +5.490, +4.856, +4.503 ns | release-2 |
-| Hold, every mode, slow / typical / fast | no violation | func and BIST +0.213, +0.119, +0.053 ns; shift +0.161, +0.098, +0.051 ns | release-2 |
-| Output setup, functional | no violation | +1.205, +2.196, +2.752 ns | release-2 |
-| Slew / capacitance / fanout | no miss | none, 28 of 28 items in every mode and corner | release-2 |
-| Clock slew at typical | 150 ps | 110.8 ps | release-2 |
-| Static IR drop at 1.25 times the dense-scene power | 2% (1.6% at that power) | VDD 0.406% (4.87 mV), VSS 0.232% at 49.44 mW | release-2 |
-| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.277 to 2.789 ns, skew 0.512 ns; fast 0.977 to 1.313 ns, skew 0.337 ns | release-2 own checks |
-| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.75%, farthest cell 136.9 um, worst spread 33.4 um | release-2 own checks |
-| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | release-2 own checks |
-| Density fill, Metal1 to TopMetal1 | the kit's windows | Activ 40.48%, GatPoly 24.31%, Metal1 42.15%, Metal2 39.02%, Metal3 40.55%, Metal4 51.62%, Metal5 56.20%, TopMetal1 51.60% | release-2 own checks |
-| TopMetal2 density (TM2.c) | 25% | 0.00%: left to the chip (open) | release-2 |
-| LVS, routing, antenna | pass | 194,734 instances, 62,872 nets and 198 ports compared; 0 of 61,264 nets open; 0 antenna nets | release-2 |
-| Gate-level simulation | every run on the synthesized and final netlists | 24 of 24 | release-2 |
-| Coverage of lines / branches | 90% / 90% | 99.75% / 99.05% | release-2 |
-| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 18 of 20 (90%) | release-2 |
-| Memory BIST on the final netlist, PDK's macro models | all 15 pass, planted faults flagged by their macro | all 15 flags clear; faults in u_bank6, u_flag1, u_flag2, u_mask, u_parent flagged by their own macros | bist-final-5 |
-| Hand-off views | each read back by its tool, each check failing on a damaged view | 14 of 14 read back, the port model's arc within 1.0% of the full path at each corner; 16 of 16 damaged views caught | handoff-6 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, 5 not applicable, drc open on TM2.c alone (release-1 before the setup rule: SIGNOFF FAIL, setup -0.047 ns at slow) | release-2 |
-| Release bars, `signoff run --release` | nothing open | SIGNOFF FAIL: 29 passed, record 17 of 17 within its bounds; drc fails on TM2.c alone (the kit's extra drc rules are not run under `--release` for over 10,000 cells; the plain run ran them) | release-signoff-2 |
+| Logic cells, buffers and ties aside (requirements' estimate 32,000) | LANES nearest 32,000 | 40,066 at LANES 4, the fewest that meet the throughput (38,854 at the first freeze); the sign-off's size check counts 40,102 on the same synthesized netlist by its own rule | synthesis of fc28640; release-3 |
+| Die area | 3,562,000 to 3,563,500 um2 | 2,304.48 x 1,546.02 um, 3,562,772 um2 | release-3 (goals) |
+| Utilization | 52% at the start | 52.5% after scan, 54.6% placed, 57.8% after the tree, 58.1% final | release-3 (stage summaries) |
+| Placed setup, slow corner, ideal clock | within 5% of the period (-0.435 ns) | -0.435 ns at three digits, so the margin to the bound is not resolved | release-3 (detailed placement) |
+| Global route, overflow; setup / hold after repair | none | 0 gcells; -0.116 ns / +0.030 ns (the ECO and electrical stages close setup on the routed layout) | release-3 (global route) |
+| Detailed route | no violation | 0 violations; 286 antenna nets, 0 after three antenna rounds | release-3 (detailed route, antenna stage) |
+| ECO stage, slow corner | no violation | two rounds and a measurement: setup func -1.764, -1.630, -1.742 ns; hold met in every mode and corner | release-3 |
+| Electrical ECO stage | no violation | three rounds: 96, 15, then 1 driver, and none left; router 0 violations, 0 antenna nets; setup func -1.742 to +0.122 ns at slow | release-3 |
+| Setup, every mode, extracted, slow / typical / fast | no violation | func and BIST +0.122, +1.759, +2.474 ns; shift and capture +5.477, +4.848, +4.498 ns (output `tdo`; capture's worst register path, `scan_en` to a clock gate's test enable, +14.065 ns at slow) | release-3 |
+| Hold, every mode, slow / typical / fast | no violation | func and BIST +0.215, +0.104, +0.049 ns; shift and capture +0.174, +0.104, +0.049 ns | release-3 |
+| Output setup, functional | no violation | +1.294, +2.253, +2.791 ns | release-3 |
+| Clock slew at typical | 150 ps | 105.4 ps | release-3 |
+| Slew / capacitance / fanout | no miss | none, 37 of 37 items in every mode and corner | release-3 |
+| Static IR drop at 1.25 times the dense-scene power | 2% (1.6% at that power) | VDD 0.35% (4.18 mV), VSS 0.23% (2.79 mV) at 49.41 mW, fed at the ten taps of the strap pair | release-3 |
+| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.265 to 2.812 ns, skew 0.548 ns; fast 0.975 to 1.320 ns, skew 0.346 ns | release-3 own checks |
+| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.76%, farthest cell 136.9 um, worst spread 35.3 um | release-3 own checks |
+| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; feed points on their own nets' straps and equal to the sign-off's; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | release-3 own checks |
+| Density fill, every layer | the kit's global bounds | Activ 40.48%, GatPoly 24.31%, Metal1 42.15%, Metal2 39.05%, Metal3 40.57%, Metal4 51.57%, Metal5 56.13%, TopMetal1 51.60%, TopMetal2 46.32% (filler alone); drc passes the kit's density rules | release-3 own checks (`scripts/density.py`), release-3 drc |
+| LVS, routing, antenna | pass | 0 opens, 0 shorts, GDS and database alike; 0 of 61,259 signal nets open, 0 violations; 0 antenna nets | release-3 |
+| Gate-level simulation | every run on the synthesized and final netlists | 24 of 24 | release-3 |
+| Coverage of lines / branches | 90% / 90% | 99.75% / 99.05% | release-3 |
+| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 18 of 20 (90%) | release-3 |
+| Memory BIST on the final netlist, PDK's macro models | all 15 pass, planted faults flagged by their macro | all 15 flags clear; faults in u_bank6, u_flag1, u_flag2, u_mask, u_parent flagged by their own macros | bist-final-6 |
+| Hand-off views | each read back by its tool, each check failing on a damaged view | 15 of 15 read back (the capture SDC among them), the port model's arc within 1.0% of the full path at each corner; 20 of 20 damaged views caught, TopMetal2 filler in the corridor and at the edge, a drawn TopMetal2 square and a TopMetal2 obstruction among them | handoff-7 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 passed, 5 not applicable (frozen, rebuilt, levels, faults, record) | release-3 |
+| Release bars, `signoff run --release` | nothing open | SIGNOFF PASS: 30 passed, record 17 of 17 within its bounds, 4 not applicable (the kit's extra drc rules are not run under `--release` for over 10,000 cells; the plain run ran them) | release-signoff-3 |
 
 ## Status
 
 Closed: the specification, interface and design-review documents, the reference model and its cases, the whole RTL
 at full size (frozen at fc28640 with the reasons in the specification's section on the freeze), the self-checking
 testbench (16 runs in `make bench`, each against the model) with coverage and mutants over their bars, the
-constraints of the three modes, the flow from synthesis to a filled GDS with scripted ECO and electrical stages on
+constraints of the four modes, the flow from synthesis to a filled GDS with scripted ECO and electrical stages on
 the routed database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the
 memory BIST on the final netlist with the PDK's models (`make bist-final`), the own checks, and the tapeout
-checklist in doc/integration.rst, generated from release-2. In the clean clone of the release, `make signoff`,
-`make handoff`, `make handoff-selftest` and `make bist-final` ran to their end. CI passes on a clean clone.
+checklist in doc/integration.rst, generated from release-3. CI (`make test` on a clean clone of d64cf55 with an empty HOME) passed 7 of 7 steps in 762 s.
 
-The block is not signed off. Open, each with its figure and cause:
+The block is signed off by `make signoff` (SIGNOFF PASS, release-3) and the release bars (`signoff run --release`, SIGNOFF PASS, release-signoff-3). signoff/pending is empty.
+Still open, as weaknesses that no check fails, each with its figure and cause:
 
-- TopMetal2 density: the block leaves TopMetal2 empty, since the customer's requirements (Floorplan) give it to the
-  chip, so the kit's global TopMetal2 minimum (TM2.c, 25%) fails on the block alone (0.00%). A pending row, as a
-  limit that misstates the requirements for this layer; the chip is to meet it with its strap pair and fill. Under
-  `--release` no row may stay open, so the release bars fail on it.
-- The release run did not start from an empty build folder: the stages to the ECO stage were kept by their content
-  hash from a chain that started empty at commit 8434a4b (Where the figures come from). No `make signoff` of the
-  release commit from an empty folder has run in one go.
-- Thin setup margin at slow: +0.061 ns (0.7% of the period) on the line buffer's read of bank 1, after the
-  electrical stage's third round; a later layout change can undo it.
-- Runs do not repeat exactly. In the tree repair stage the database before the mirroring pass (`optimize_mirroring`)
-  is the same to the byte in every run, but the pass mirrors 23,098 or 23,099 instances from it depending on the
-  session's earlier state: at 8 threads mostly 23,099, at 1 thread 23,098 in five of five runs, and alone in a fresh
-  session 23,099 in eight of eight (runs/repeat-1.rst, `scripts/probe_mirroring.sh`). The release chain's stage gave
-  23,098 at 8 threads, so a run of v1.0 from an empty folder (empty-1 gave 23,099) builds another layout from that
-  stage on, not known to close setup. The commit after the v1.0 tag runs that stage on one thread; with it, a run
-  from an empty folder repeated the release chain to the byte through the detailed route (empty-2). The antenna,
-  ECO and electrical stages and everything after them were not run from it yet, and v1.0 itself does not have the
-  change.
-- The equiv check's proof is not complete: 95 of 27,027 compare points (lane distance registers among them) rest on
-  20,000 random cycles, as its note says; gatesim on the final netlist passes.
+- Runs do not repeat exactly across environments. The tree repair stage's mirroring pass (`optimize_mirroring`)
+  gives one of two results (23,098 or 23,099 instances mirrored) from the same database, and which one follows the
+  process environment: one more environment variable of 100 characters flips it, and a fixed environment repeats it
+  (runs/repeat-2.rst, `make probe-environment`). Running the stage on one thread (since f3dd07d) does not pin it:
+  release-3, whose flow exports three more variables than release 1.0's, mirrored 23,099 where empty-3 and idle-1
+  mirrored 23,098, so its layout from that stage on is its own. A rebuild of release 1.1 in another environment can
+  give the other layout, which is not known to close. Not done: a stage that does not depend on the environment.
+- Thin setup margin at slow: +0.122 ns (1.4% of the period), on the mask memory's read into the BIST
+  (`u_mask.u_macro/B_DOUT[18]` to `u_mbist.mask_b_data_q[18]`), after the electrical stage's three rounds; the ECO
+  stage left -1.742 ns on gates that its wire estimate did not see.
+- Hold margin at fast: +0.049 ns in every mode, inside the flow's own margin of 0.05 ns (two endpoints), though
+  positive at sign-off.
+- The equivalence proof of the rtl check is not complete: 95 of 27,027 compare points (lane distance registers
+  among them) rest on 20,000 random cycles, as its note says; gatesim on the final netlist passes, and the equiv
+  check proves all 7,777 registers of the final netlist against the synthesized one.
 - Testbench probes that the bench does not catch: the BIST command copies' stage removed, or commands that skip the
   copies (a compare read one cycle late is hidden by the solid data background); a select without its copy, and
   copies without reset, which change nothing observable; the check0 stage out of the done count, with no effect; a
@@ -118,10 +117,12 @@ The block is not signed off. Open, each with its figure and cause:
   than the bench budget (runs/mutants-2.rst).
 - Size: 40,066 logic cells at LANES 4, 25% over the requirements' estimate of 32,000 (the specification's size
   section gives the reasons).
-- No mode times scan capture (scan_mode 1, scan_en 0).
+- The capture mode is signed with `rst_n` listed as a crossing of scheme `other` (the reset synchronizer's scan
+  bypass), which the sign-off takes on its reason and does not verify; the integration notes require `rst_n` high
+  while shifting and capturing.
 - The whole sign-off run signoff-4 on the layout of route-3 was lost with its machine before its report was kept.
-- The kit's 64x64 SRAM has 256 Metal1 pin shapes off the 5 nm grid (gds-1); the drc check takes the kit's memories
-  as black boxes, and does not check inside them.
+- The kit's 64x64 SRAM has 256 Metal1 pin shapes off the 5 nm grid (gds-1); the drc and lvs checks take the kit's
+  memories as black boxes, and do not check inside them.
 
 ## Tools
 

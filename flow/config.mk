@@ -5,9 +5,8 @@ export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # machine
 export FLOW_THREADS ?= 8
-# the tree repair stage runs on one thread: its mirroring pass gives one of two results from the same database
-# depending on the session's earlier state, and on one thread it gave the release chain's database in four of four
-# runs (run repeat-1)
+# the tree repair stage runs on one thread, as every release has run it; the mirroring pass that gave one of two
+# results from the same database (runs repeat-1 and repeat-2) is left out since run repeat-3
 export CTS_THREADS := 1
 export FLOW_BUILD ?= build/flow
 

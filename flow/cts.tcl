@@ -22,8 +22,9 @@ for {set stage 0} {$stage < 4} {incr stage} {
 }
 puts "FLOW shift hold: four delay cells ahead of $shift_hold_pin"
 
+# no mirroring pass, as in flow/place_detail.tcl: it gave 23,098 or 23,099 mirrored cells from one database as the
+# process environment changed (runs repeat-2 and repeat-3)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies

@@ -233,6 +233,9 @@ for spec in specs:
             f"{time.time() - layer_start:5.1f} s")
     print(line, flush=True)
 
-layout.write(out_path)
+# no clock time in the headers, so that the same layout gives the same file (run repeat-3)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_path, options)
 memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
 print(f"fill: wrote {out_path} in {time.time() - start:.0f} s, {memory:.0f} MB at most")

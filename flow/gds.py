@@ -198,5 +198,8 @@ if errors:
     sys.exit(1)
 
 os.makedirs(os.path.dirname(out_path), exist_ok=True)
-stream.write(out_path)
+# no clock time in the library's and cells' headers, so that the same layout gives the same file (run repeat-3)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+stream.write(out_path, options)
 print(f"gds: wrote {out_path}, top cell {top_name}, {stream.cells()} cells")

@@ -1,8 +1,9 @@
 source flow/setup.tcl
 read_stage 3_1_global.odb
 
+# no mirroring pass: its choices follow the session's memory layout, so the same database gave two placements in
+# two process environments (run repeat-3); it gained 1.4% of wire length here (specification, Implementation)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies

@@ -1,4 +1,4 @@
-.PHONY: scan-shift xcheck own-checks bist-final bist-final-selftest taps-selftest probe-environment
+.PHONY: scan-shift xcheck own-checks bist-final bist-final-selftest taps-selftest probe-environment repeat-check
 
 # scan shift through every chain of a gate-level netlist or database, the routed netlist unless NETLIST is given
 scan-shift:
@@ -23,6 +23,12 @@ taps-selftest:
 # the tree repair stage's result against the size of the process environment (runs/repeat-2.rst); judges nothing
 probe-environment:
 	scripts/probe_environment.sh $(or $(CLOCK_DB),$(FLOW_BUILD)/results/4_0_clock.odb) $(or $(OUT),build/probe_environment) $(LENGTHS)
+
+# one stage (STAGE) run in two process environments on the same inputs (SOURCE, a build folder, default the flow's),
+# every result file compared; fails on any difference. AGAINST_SOURCE=1 runs the second environment alone and
+# compares with SOURCE's own results (CI, after its flow)
+repeat-check:
+	REPEAT_AGAINST_SOURCE=$(or $(AGAINST_SOURCE),0) scripts/repeat_check.sh $(STAGE) $(or $(SOURCE),$(FLOW_BUILD)) $(OUT)
 
 # the project's own checks on the final layout, each run even when an earlier one fails; a summary line each
 FINAL_DB := build/flow/results/6_final.odb

@@ -10,7 +10,8 @@ the RTL before the change was written. That review also worked through the start
 run, done and fail, the functional state after a run, X after reset and the point word's data and timing, and found
 them sound, by working the cycles through rather than by a run. Findings 34 to 38 come from the review of the release
 1.1 decisions (the chip's strap pair and its taps, TopMetal2 fill outside the strap pair's corridor, and the capture
-mode), given the requirements and the plan.
+mode), given the requirements and the plan. Finding 39 comes from release 1.1's own run records (runs repeat-2 and
+repeat-3), not from a review.
 
 The last column names the testbench run (``+test=NAME``), the flow run or the sign-off check that covers the finding.
 Runs that belong to a later stage of the project are marked as not yet run.
@@ -292,3 +293,18 @@ Runs that belong to a later stage of the project are marked as not yet run.
      - Low
      - TopMetal2 fill at least 3 um inside the outline, stated in the integration notes.
      - hand-off GDS check of the inset (``make handoff-selftest`` plants a filler square at the outline's corner)
+   * - 39
+     - Found on release 1.1's own records: the tree repair stage's mirroring pass gives one of two results from the
+       same database as the process environment changes (23,098 or 23,099 cells mirrored), so a rebuild of the
+       release in another environment (another clone path, ``HOME`` or one exported variable) gives another layout
+       from that stage on, which is not known to close, and a later metal-only change could not start from base
+       layers equal to the released ones. The GDS also carried the clock time in its headers, so no two runs gave
+       the same file.
+     - Medium
+     - The mirroring pass is left out of detailed placement and the tree repair stage (it saved about 1.5% of wire
+       length and 0.04 ns of setup after the tree); the GDS is written without clock times. ``make repeat-check``
+       runs a stage in two environments on the same inputs and fails on any difference; it failed on release 1.1's
+       tree repair stage.
+     - run repeat-3 (each stage through routing's global stages, finish and GDS, in two environments); CI's repeat
+       of the placement stages in a second environment; runs A and B of release 1.2 (``make signoff`` from empty in
+       two environments, compared stage by stage)

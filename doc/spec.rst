@@ -418,9 +418,17 @@ The flow runs as a chain of stages, each a database: synthesis, floorplan, scan 
 placement with the bank channels fenced, detailed placement, clock tree, repair after the tree, two global routes
 each followed by repair, decap in the rows' gaps, detailed routing, three rounds of antenna repair, the ECO stage,
 the electrical stage, the final database and the filled GDS. Decap goes in before detailed routing, because the
-kit's decap cells placed after it break M1.b. The tree repair stage runs on one thread (run repeat-1); its mirroring pass still gives one of two
-results from the same database, chosen by the process environment (run repeat-2), so a rebuild repeats the release
-layout only in the same environment. The other stages run on 8 threads and the detailed router on 14.
+kit's decap cells placed after it break M1.b. The tree repair stage runs on one thread and the other stages on 8,
+the detailed router on 14.
+
+No stage runs the tool's mirroring pass. In the tree repair stage it gave one of two results from the same database
+as the process environment changed (23,098 or 23,099 cells mirrored; runs repeat-2 and repeat-3), so a rebuild
+elsewhere could give another layout; detailed placement ran the same step. On release 1.1's databases the pass saved
+1.37% of wire length at detailed placement and 1.57% after the tree, and 0.043 ns of setup after the tree (+0.114
+against +0.071 ns at slow on placement parasitics); at detailed placement setup read 0.013 ns better without it (run
+repeat-3). ``make repeat-check STAGE=...`` runs a stage in two environments (clone path, ``HOME``, one variable more
+and one fewer) on the same inputs and fails on any difference in its results; CI runs it on the two placement
+stages. The GDS is written without clock times, so that one layout gives one file.
 
 The ECO stage extracts the routed layout at three corners and repairs hold, setup and slew in every mode, places the
 new cells legally, routes their nets again and extracts once more, for two rounds. Its repair judges each net on a

@@ -92,3 +92,4 @@ release-3,make signoff from an empty folder in a clean clone of 7f053f3 (brought
 handoff-7,hand-off views,,,,,,,,release-3 final database: 15 of 15 views read back (capture SDC among them); clk to m_axis_pt_tvalid arc +1.0% at slow typical and fast; selftest 20 of 20 damaged views caught (TopMetal2 filler in the corridor and at the edge; a drawn TopMetal2 square; a TopMetal2 obstruction in the LEF)
 bist-final-6,memory BIST with the PDK's macro models on the final netlist,,,,,,,,release-3 netlist: all 15 flags clear; faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 976 s
 release-signoff-3,signoff run --release on release-3's layout at a5a1c93,0.122,0,0.049,0,0,,,SIGNOFF PASS 30 passed; record 17 of 17 within bounds; 26 min
+repeat-3,each stage run in two environments on release-3's databases (make repeat-check),,,,,,,,b7b926f flow: synth to route-global equal but cts (23099 and 23098 mirrored); fe2cb56 flow (no mirroring pass; GDS without clock times): place cts finish gds equal; route-detail antenna eco electrical not run; without the pass HPWL +1.37% at placement and +1.57% after the tree and setup after the tree +0.071 against +0.114 ns

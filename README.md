@@ -94,13 +94,12 @@ checklist in doc/integration.rst, generated from release-3. CI (`make test` on a
 The block is signed off by `make signoff` (SIGNOFF PASS, release-3) and the release bars (`signoff run --release`, SIGNOFF PASS, release-signoff-3). signoff/pending is empty.
 Still open, as weaknesses that no check fails, each with its figure and cause:
 
-- Runs do not repeat exactly across environments. The tree repair stage's mirroring pass (`optimize_mirroring`)
-  gives one of two results (23,098 or 23,099 instances mirrored) from the same database, and which one follows the
-  process environment: one more environment variable of 100 characters flips it, and a fixed environment repeats it
-  (runs/repeat-2.rst, `make probe-environment`). Running the stage on one thread (since f3dd07d) does not pin it:
-  release-3, whose flow exports three more variables than release 1.0's, mirrored 23,099 where empty-3 and idle-1
-  mirrored 23,098, so its layout from that stage on is its own. A rebuild of release 1.1 in another environment can
-  give the other layout, which is not known to close. Not done: a stage that does not depend on the environment.
+- Runs across environments. Release 1.1's tree repair stage gave one of two results from the same database as the
+  process environment changed (23,098 or 23,099 cells mirrored by `optimize_mirroring`; runs/repeat-2.rst), so a
+  rebuild of release 1.1 elsewhere can give another layout, which is not known to close. Since fe2cb56 no stage
+  runs the mirroring pass and the GDS carries no clock time; `make repeat-check` finds every stage through the
+  global routes, and the finish and GDS stages, equal in two environments (runs/repeat-3.rst). Not yet compared
+  across environments: detailed routing, the antenna, ECO and electrical stages (run B of release 1.2).
 - Thin setup margin at slow: +0.122 ns (1.4% of the period), on the mask memory's read into the BIST
   (`u_mask.u_macro/B_DOUT[18]` to `u_mbist.mask_b_data_q[18]`), after the electrical stage's three rounds; the ECO
   stage left -1.742 ns on gates that its wire estimate did not see.
@@ -150,6 +149,8 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `make scan-shift NETLIST=...` / `make xcheck [NETLIST=...]` | the scan shift through every chain / the four-state reset check |
 | `make paths` | the failing paths of the placed design, by unit |
 | `scripts/probe_mirroring.sh CLOCK_DB OUT [THREADS...]` | the tree repair stage run with a database before each step, and its mirroring pass alone in fresh sessions, with each database's hash (runs/repeat-1.rst); it judges nothing |
+| `make repeat-check STAGE=... [SOURCE=build folder] [AGAINST_SOURCE=1]` | one stage run in two environments (clone path, `HOME`, one variable more and one fewer) on the same inputs, every result file compared by digest; fails on any difference; with `AGAINST_SOURCE=1` only the second environment runs and is compared with SOURCE's own results (CI, on the placement stages; runs/repeat-3.rst) |
+| `make probe-environment [CLOCK_DB=...] [LENGTHS=...]` | the tree repair stage on one thread with one more variable of each length, printing the mirrored count and the result's hash (runs/repeat-2.rst; since fe2cb56 the stage has no mirroring pass, so the count is absent); it judges nothing |
 | `make taps-selftest [CHECK_DB=...]` | the grid stage's feed-point check (`flow/taps.tcl`) on the grid database: the plan's ten taps pass, and a VSS tap moved onto the VDD strap and a VDD tap moved onto the VSS strap each fail |
 | `make model-check` | regenerates the test cases and compares them with the committed ones |
 

@@ -1,4 +1,4 @@
-.PHONY: scan-shift xcheck own-checks bist-final bist-final-selftest taps-selftest probe-environment repeat-check
+.PHONY: scan-shift xcheck own-checks bist-final bist-final-selftest taps-selftest probe-environment repeat-check compare-builds
 
 # scan shift through every chain of a gate-level netlist or database, the routed netlist unless NETLIST is given
 scan-shift:
@@ -29,6 +29,11 @@ probe-environment:
 # compares with SOURCE's own results (CI, after its flow)
 repeat-check:
 	REPEAT_AGAINST_SOURCE=$(or $(AGAINST_SOURCE),0) scripts/repeat_check.sh $(STAGE) $(or $(SOURCE),$(FLOW_BUILD)) $(OUT)
+
+# two build folders (BUILD_A, BUILD_B: the flow folders of two runs) compared stage by stage, every result file by
+# digest; fails on any difference
+compare-builds:
+	scripts/compare_builds.sh $(BUILD_A) $(BUILD_B)
 
 # the project's own checks on the final layout, each run even when an earlier one fails; a summary line each
 FINAL_DB := build/flow/results/6_final.odb

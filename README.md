@@ -150,6 +150,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `make paths` | the failing paths of the placed design, by unit |
 | `scripts/probe_mirroring.sh CLOCK_DB OUT [THREADS...]` | the tree repair stage run with a database before each step, and its mirroring pass alone in fresh sessions, with each database's hash (runs/repeat-1.rst); it judges nothing |
 | `make repeat-check STAGE=... [SOURCE=build folder] [AGAINST_SOURCE=1]` | one stage run in two environments (clone path, `HOME`, one variable more and one fewer) on the same inputs, every result file compared by digest; fails on any difference; with `AGAINST_SOURCE=1` only the second environment runs and is compared with SOURCE's own results (CI, on the placement stages; runs/repeat-3.rst) |
+| `make compare-builds BUILD_A=... BUILD_B=...` | two runs' flow folders compared stage by stage, from synthesis to the filled GDS, every result file by digest (a SPEF's date line left out); fails on any difference or missing file |
 | `make probe-environment [CLOCK_DB=...] [LENGTHS=...]` | the tree repair stage on one thread with one more variable of each length, printing the mirrored count and the result's hash (runs/repeat-2.rst; since fe2cb56 the stage has no mirroring pass, so the count is absent); it judges nothing |
 | `make taps-selftest [CHECK_DB=...]` | the grid stage's feed-point check (`flow/taps.tcl`) on the grid database: the plan's ten taps pass, and a VSS tap moved onto the VDD strap and a VDD tap moved onto the VSS strap each fail |
 | `make model-check` | regenerates the test cases and compares them with the committed ones |

@@ -93,3 +93,4 @@ handoff-7,hand-off views,,,,,,,,release-3 final database: 15 of 15 views read ba
 bist-final-6,memory BIST with the PDK's macro models on the final netlist,,,,,,,,release-3 netlist: all 15 flags clear; faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 976 s
 release-signoff-3,signoff run --release on release-3's layout at a5a1c93,0.122,0,0.049,0,0,,,SIGNOFF PASS 30 passed; record 17 of 17 within bounds; 26 min
 repeat-3,each stage run in two environments on release-3's databases (make repeat-check),,,,,,,,b7b926f flow: synth to route-global equal but cts (23099 and 23098 mirrored); fe2cb56 flow (no mirroring pass; GDS without clock times): place cts finish gds equal; route-detail antenna eco electrical not run; without the pass HPWL +1.37% at placement and +1.57% after the tree and setup after the tree +0.071 against +0.114 ns
+release-4,make signoff from an empty folder in a clean clone of fe2cb56 (run A of release 1.2; no mirroring pass),0.021,0,0.052,0,0,1045800,,SIGNOFF PASS 29 passed but own check clock report at slow FAILED (skew 0.681 ns over 0.6); ECO left -2.322 ns; electrical 110 then 22 then 2 then 0 drivers to +0.021 ns; 3 h 47 min from empty; run B and --release not run

@@ -13,6 +13,16 @@ line-buffer banks B0 to B9 as five facing pairs on the west, with their own cell
 them, the flag memories F0 to F2 on the east edge below the clock corner, the mask memory M0 and the parent table P0
 on the south edge, and the standard cells coloured by unit. Earlier layouts' pictures are in `runs/`.
 
+## Release 1.2 (open, not signed off)
+
+Release 1.2 is to give one layout from the committed files in any environment. Since fe2cb56 no stage runs the
+mirroring pass and the GDS carries no clock time (runs/repeat-3.rst). Its run A, release-4 (`make signoff` from an
+empty folder in a clean clone of fe2cb56, alone on the machine), ended in SIGNOFF PASS (29 passed; setup +0.021 ns
+at slow, hold +0.052 ns at fast), but the own clock report at slow failed: skew 0.681 ns against the
+specification's 0.6 ns (runs/release-4.rst). Release 1.2 is therefore not signed off and not tagged; run B, the
+release bars, the hand-off views and the BIST run on its layout were not run. The release in force stays 1.1 below;
+its layout (release-3) is the one that a rebuild elsewhere may not give back.
+
 ## Release 1.1
 
 Version 1.1, tagged `v1.1`. Its figures come from the release run release-3: `make signoff` in a clean clone of
@@ -100,6 +110,9 @@ Still open, as weaknesses that no check fails, each with its figure and cause:
   runs the mirroring pass and the GDS carries no clock time; `make repeat-check` finds every stage through the
   global routes, and the finish and GDS stages, equal in two environments (runs/repeat-3.rst). Not yet compared
   across environments: detailed routing, the antenna, ECO and electrical stages (run B of release 1.2).
+- The layout without the mirroring pass (release-4) misses the specification's clock skew at slow: 0.681 ns against
+  0.6 ns in the own clock report, though the sign-off passes; its setup margin at slow is +0.021 ns. The registers
+  that set the skew were not read yet.
 - Thin setup margin at slow: +0.122 ns (1.4% of the period), on the mask memory's read into the BIST
   (`u_mask.u_macro/B_DOUT[18]` to `u_mbist.mask_b_data_q[18]`), after the electrical stage's three rounds; the ECO
   stage left -1.742 ns on gates that its wire estimate did not see.

@@ -51,9 +51,14 @@ Margins against release-3
 Setup at slow +0.021 ns against +0.122 ns; hold at fast +0.052 against +0.049 ns; wire length 3.9723e+06 against
 3.9682e+06 um (+0.1%); power 49.28 against 49.41 mW. The skew at slow grew from 0.548 to 0.681 ns. At the tree
 repair stage the estimate read 0.297 ns of skew at slow (run repeat-3), so the growth comes after the tree: the ECO
-and electrical stages' buffers and resizes and the extracted clock wires. Which registers set the 0.681 ns was not
-read in this session: the own check's log of the clock report was not kept in the clone's build folder when the
-session ran out of time, so the cause is open.
+and electrical stages' buffers and resizes and the extracted clock wires. The own check's log (``build/own/clock_slow.log`` in
+the clone) gives the ends: earliest 2.249 ns at ``u_lanes.g_lane[3].u_lane.complement_q[0][2]/CLK``, latest 2.931 ns
+at ``u_bank8.u_macro/A_CLK``, the only pin above 2.9 ns; 35 pins lie at 2.8 to 2.9 ns, among them the macro clocks of
+``u_bank6`` (2.816) and ``u_bank7`` (2.820) and the BIST's bank data registers (``u_mbist.bank_data_q``, 2.86 ns).
+Without ``u_bank8``'s pin the spread would be about 0.62 ns, still over the limit; at fast the same pin is latest
+(1.401 ns) and the skew 0.428 ns passes. Why the tree's branch to banks 6 to 8 ends later in this layout than in
+release-3's (where the latest pin was a ``u_mbist.bank_data_q`` register at 2.812 ns) was not traced in this
+session.
 
 Not run: run B (the repeat in the second environment), ``signoff run --release``, ``make handoff``,
 ``make handoff-selftest`` and ``make bist-final`` on this layout; the figures above were not written to

@@ -99,7 +99,7 @@ testbench (16 runs in `make bench`, each against the model) with coverage and mu
 constraints of the four modes, the flow from synthesis to a filled GDS with scripted ECO and electrical stages on
 the routed database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the
 memory BIST on the final netlist with the PDK's models (`make bist-final`), the own checks, and the tapeout
-checklist in doc/integration.rst, generated from release-3. CI (`make test` on a clean clone of d64cf55 with an empty HOME) passed 7 of 7 steps in 762 s.
+checklist in doc/integration.rst, generated from release-3. CI (`make test` on a clean clone of dffb44c with an empty HOME) passed 8 of 8 steps in about 1,075 s, the repeat of the placement stages in a second environment among them (equal digests).
 
 The block is signed off by `make signoff` (SIGNOFF PASS, release-3) and the release bars (`signoff run --release`, SIGNOFF PASS, release-signoff-3). signoff/pending is empty.
 Still open, as weaknesses that no check fails, each with its figure and cause:

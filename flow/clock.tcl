@@ -71,6 +71,26 @@ set banks [extent [macro_boxes RM_IHPSG13_1P_64x64_c2_bm_bist]]
 set flags [extent [macro_boxes RM_IHPSG13_2P_256x16_c2_bm_bist]]
 set macros [macro_boxes]
 
+# the bank array's horizontal slots (x, y in um): outside the array's width, or the index of the first bank row that
+# starts above y, so that each channel between facing banks, the gaps between back-to-back banks and the strips below
+# and above the array are slots of their own; a wire between two slots runs round the array's end or over a bank
+set bank_rows [lsort -real -index 0 [lmap box [macro_boxes RM_IHPSG13_1P_64x64_c2_bm_bist] {list [lindex $box 1] [lindex $box 3]}]]
+set array_left [lindex $banks 0]
+set array_right [lindex $banks 2]
+proc array_slot {x y} {
+  if {$x < $::array_left || $x > $::array_right} {
+    return outside
+  }
+  set slot 0
+  foreach row $::bank_rows {
+    if {$y < [lindex $row 0]} {
+      return $slot
+    }
+    incr slot
+  }
+  return $slot
+}
+
 # root: the clock mux beside the clk pin and the root buffer beside it, both in the macro-free corner
 set port [$block findBTerm clk]
 set loads [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -188,8 +208,46 @@ proc rib_foot {x} {
   return $foot
 }
 
+# Slot taps. Every sink inside the bank array's width goes on a tap of its own slot, on the rib at the array's west or
+# east end, whichever is nearer; a side of a slot with fewer than tap_minimum sinks joins the other side. Why: with
+# taps every tap_step alone, a tap's tree spanned several channels, and the tree builder's nets crossed the banks
+# (a net driven in the channel above bank 7 fed the clock buffers of bank 6 and bank 8). The placement estimate draws
+# such a net straight over the bank, while the router takes it round the array's end: on release-4's flow the
+# extracted arrival at bank 8's clock pin was 0.379 ns later than the estimate at the tree repair stage, registers in
+# the channels up to 0.33 ns later, and the skew at slow 0.639 ns after detailed routing against 0.297 ns estimated
+# (run skew-1).
+set tap_minimum 16
+set slot_sinks [dict create]
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  set x [to_micron $x]
+  set slot [array_slot $x [to_micron $y]]
+  if {$slot eq "outside"} continue
+  dict lappend slot_sinks $slot [list [expr {$x - $array_left < $array_right - $x ? 0 : 1}] [to_micron $y]]
+}
+set slot_taps {}
+dict for {slot entries} $slot_sinks {
+  set sides {0 {} 1 {}}
+  foreach entry $entries {
+    dict lappend sides [lindex $entry 0] [lindex $entry 1]
+  }
+  foreach side {0 1} {
+    set other [expr {1 - $side}]
+    if {[llength [dict get $sides $side]] < $tap_minimum && [llength [dict get $sides $other]] >= $tap_minimum} {
+      dict set sides $other [concat [dict get $sides $other] [dict get $sides $side]]
+      dict set sides $side {}
+    }
+  }
+  foreach side {0 1} {
+    set ys [dict get $sides $side]
+    if {![llength $ys]} continue
+    dict lappend slot_taps $side [list $slot [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [llength $ys]]
+  }
+}
+
 # north trunk from the root westward, a repeater at each rib and wherever a step would exceed trunk_step; each rib
-# runs down with repeaters on the same step, and taps hang on its wire every tap_step
+# runs down with repeaters on the same step, and taps hang on its wire every tap_step, with the slot taps on the two
+# ribs beside the array
 set trunk_step 1000.0
 set tap_step 300.0
 set trunk_nets [list $core_clock $root]
@@ -215,8 +273,19 @@ foreach rib [lsort -real -decreasing $ribs] {
   set segment_end $north_y
   set segment 0
   set count [expr {max(1, int(ceil($length / $tap_step)))}]
+  set places {}
   for {set tap 0} {$tap <= $count} {incr tap} {
-    set y [expr {$north_y - $length * $tap / $count}]
+    lappend places [list [expr {$north_y - $length * $tap / $count}] $tap ""]
+  }
+  set side [expr {$rib == [lindex $ribs 0] ? 0 : ($rib == [lindex $ribs 1] ? 1 : "")}]
+  if {$side ne "" && [dict exists $slot_taps $side]} {
+    foreach entry [dict get $slot_taps $side] {
+      lassign $entry slot y
+      lappend places [list $y [expr {100 + $slot}] $slot]
+    }
+  }
+  foreach place [lsort -real -decreasing -index 0 $places] {
+    lassign $place y tap slot
     if {$segment_end - $y > $trunk_step} {
       incr segment
       set segment_end [expr {$y + $tap_step / 2}]
@@ -224,25 +293,31 @@ foreach rib [lsort -real -decreasing $ribs] {
       lappend trunk_nets $rib_net
     }
     set tap_output [clock_buffer clock_tap_${rib_index}_$tap sg13g2_buf_16 [expr {$rib + 6}] $y $rib_net]
-    lappend taps [list $tap_output $rib $y]
+    lappend taps [list $tap_output $rib $y $slot]
   }
 }
 
-# each sink on its nearest tap; a tap left with fewer than tap_minimum sinks gives them to its neighbours and goes,
+# each sink on its nearest tap, a sink inside the array on the nearest tap of its slot and any other on the nearest
+# of the rest; a tap of the rest left with fewer than tap_minimum sinks gives them to its neighbours and goes,
 # because the tree builder skips a net with a single sink and left a gate behind one unclocked
-set tap_minimum 16
 proc nearest_taps {taps sinks} {
   set members {}
   foreach sink $sinks {
     lassign $sink iterm x y
+    set slot [array_slot $x $y]
+    set slot [expr {$slot eq "outside" ? "" : $slot}]
     set best ""
     foreach tap $taps {
-      lassign $tap net tap_x tap_y
+      lassign $tap net tap_x tap_y tap_slot
+      if {$tap_slot ne $slot} continue
       set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
       if {$best eq "" || $distance < $best} {
         set best $distance
         set nearest $net
       }
+    }
+    if {$best eq ""} {
+      error "no tap for the sink [[$iterm getInst] getName] in slot '$slot'"
     }
     dict lappend members $nearest $iterm
   }
@@ -257,7 +332,7 @@ while {1} {
   set smallest ""
   foreach tap $taps {
     set count [expr {[dict exists $members [lindex $tap 0]] ? [llength [dict get $members [lindex $tap 0]]] : 0}]
-    if {$count < $tap_minimum && ($smallest eq "" || $count < $fewest)} {
+    if {[lindex $tap 3] eq "" && $count < $tap_minimum && ($smallest eq "" || $count < $fewest)} {
       set smallest $tap
       set fewest $count
     }
@@ -274,8 +349,8 @@ foreach tap $taps {
   foreach iterm [dict get $members $net] {
     $iterm connect $net
   }
-  puts [format "FLOW clock: tap %-16s at %7.1f %7.1f drives %4d sinks" [$net getName] [lindex $tap 1] [lindex $tap 2] \
-    [llength [dict get $members $net]]]
+  puts [format "FLOW clock: tap %-16s at %7.1f %7.1f drives %4d sinks%s" [$net getName] [lindex $tap 1] [lindex $tap 2] \
+    [llength [dict get $members $net]] [expr {[lindex $tap 3] eq "" ? "" : " of slot [lindex $tap 3]"}]]
 }
 
 # trunk buffers left without a load go
@@ -333,22 +408,6 @@ puts "FLOW clock: $removed delay buffers of the tree builder removed"
 # each other slot's sinks go on a copy of the driver at their centre, fed from the driver's input. A driver outside
 # the one slot that holds all its sinks moves to their centre: five of the BIST's read registers above bank 1 hung on a
 # leaf buffer 200 um away below the bank, 199.5 ps at the typical corner (run signoff-3).
-set bank_rows [lsort -real -index 0 [lmap box [macro_boxes RM_IHPSG13_1P_64x64_c2_bm_bist] {list [lindex $box 1] [lindex $box 3]}]]
-set array_left [lindex $banks 0]
-set array_right [lindex $banks 2]
-proc array_slot {x y} {
-  if {$x < $::array_left || $x > $::array_right} {
-    return outside
-  }
-  set slot 0
-  foreach row $::bank_rows {
-    if {$y < [lindex $row 0]} {
-      return $slot
-    }
-    incr slot
-  }
-  return $slot
-}
 set slot_copies 0
 set slot_moves 0
 foreach net [$block getNets] {
@@ -481,7 +540,7 @@ foreach inst [$block getInsts] {
   set net [$clock_pin getNet]
   if {$net eq "NULL" || [tap_net $net]} continue
   lassign [$clock_pin getAvgXY] found x y
-  lappend registers [list $x $y $net]
+  lappend registers [list $x $y $net [array_slot [to_micron $x] [to_micron $y]]]
 }
 proc ungated {net} {
   while {![tap_net $net]} {
@@ -498,24 +557,46 @@ proc input_count {net} {
 }
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] found x y
+  # the slot that the pin faces, 5 um off the macro's nearer edge, and the buffer there; the parent is a register net
+  # of that slot (run skew-1: bank 8's buffer on a net of the channel above bank 7 ended 0.38 ns late)
+  set box [[$iterm getInst] getBBox]
+  set pin_y [to_micron $y]
+  set face [expr {$pin_y - [to_micron [$box yMin]] < [to_micron [$box yMax]] - $pin_y ? \
+    [to_micron [$box yMin]] - 5 : [to_micron [$box yMax]] + 5}]
+  set pin_slot [array_slot [to_micron $x] $face]
   set order [lsort -integer -index 0 [lmap register $registers {
-    list [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}] [lindex $register 2]
+    expr {[lindex $register 3] eq $pin_slot ? [list [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}] \
+      [lindex $register 2]] : [continue]}
   }]]
+  # the nearest register's leaf buffer's input net with room, else one level up, and so on below the tap (in
+  # run skew-1 every leaf buffer's input net in the slot below bank 8 was full or gated)
   set parent ""
-  foreach entry $order {
-    set leaf [net_driver [lindex $entry 1]]
-    if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
-    set candidate [[$leaf findITerm A] getNet]
-    if {[input_count $candidate] < 8 && [ungated $candidate]} {
-      set parent $candidate
-      break
+  for {set level 1} {$level <= 6 && $parent eq ""} {incr level} {
+    foreach entry $order {
+      set leaf [net_driver [lindex $entry 1]]
+      if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+      set candidate [[$leaf findITerm A] getNet]
+      for {set up 1} {$up < $level && $candidate ne ""} {incr up} {
+        set driver [net_driver $candidate]
+        if {[tap_net $candidate] || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+          set candidate ""
+        } else {
+          set candidate [[$driver findITerm A] getNet]
+        }
+      }
+      if {$candidate ne "" && ![tap_net $candidate] && [input_count $candidate] < 8 && [ungated $candidate]} {
+        set parent $candidate
+        break
+      }
     }
   }
   if {$parent eq ""} {
-    error "no leaf buffer with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "no tree net with room in slot $pin_slot for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  puts "FLOW clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] in slot $pin_slot on [$parent getName],\
+    [expr {$level - 1}] levels above a leaf"
   set name "clock_macro_[regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]"
-  $iterm connect [clock_buffer $name [[$leaf getMaster] getName] [to_micron $x] [to_micron $y] $parent]
+  $iterm connect [clock_buffer $name [[$leaf getMaster] getName] [to_micron $x] $face $parent]
 }
 
 # balance: a branch is the tree of one clock gate, from its clock pin (the outer one where gates are nested), or the

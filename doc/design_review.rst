@@ -11,7 +11,7 @@ run, done and fail, the functional state after a run, X after reset and the poin
 them sound, by working the cycles through rather than by a run. Findings 34 to 38 come from the review of the release
 1.1 decisions (the chip's strap pair and its taps, TopMetal2 fill outside the strap pair's corridor, and the capture
 mode), given the requirements and the plan. Finding 39 comes from release 1.1's own run records (runs repeat-2 and
-repeat-3), not from a review.
+repeat-3), and finding 40 from release-4's own clock report (run skew-1), not from a review.
 
 The last column names the testbench run (``+test=NAME``), the flow run or the sign-off check that covers the finding.
 Runs that belong to a later stage of the project are marked as not yet run.
@@ -308,3 +308,15 @@ Runs that belong to a later stage of the project are marked as not yet run.
      - run repeat-3 (each stage through routing's global stages, finish and GDS, in two environments); CI's repeat
        of the placement stages in a second environment; runs A and B of release 1.2 (``make signoff`` from empty in
        two environments, compared stage by stage)
+   * - 40
+     - Found on release-4's own clock report: the skew at slow was 0.681 ns against the specification's 0.6 ns, though
+       the tree stage's estimate read 0.297 ns. Tree nets whose driver stood in one slot of the bank array and whose
+       loads stood in another (a tap's tree spanning several channels, a macro's clock buffer hung on a net of
+       another channel) were estimated straight over the banks and routed round the array's end; bank 8's clock pin
+       ended 0.379 ns later than estimated.
+     - Medium
+     - Every sink inside the array's width hangs on a tap of its own slot at the array's nearer end, and each macro's
+       clock pin on a tree net of the slot it faces. On the same placement the extracted skew at slow after detailed
+       routing fell from 0.639 to 0.387 ns (commit 14757cf).
+     - run skew-1 (through detailed routing); the own clock report of release 1.2's run A on the final layout, not
+       yet run

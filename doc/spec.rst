@@ -378,17 +378,25 @@ Clock tree
 The trunk runs west from the root midway between the bank array and the north edge, with a repeater wherever a step
 would pass 1,000 um. Four ribs run south from it: one in the strip west of the flag memories, one beside the parser,
 one at the east end of the bank channels and one through the lanes. Taps hang on each rib at most 300 um apart, and
-each tap gets a local tree of clusters of at most 8 sinks within 60 um. Every clock gate is copied for each group of
-at most 16 of its registers within 120 um, so that a gated branch ends near its ungated neighbours (whole, the window
-columns' gates ended their trees 1.5 ns late). A macro's clock pin hangs on the register tree beside its nearest
-register, no tree net drives more than 8 loads, and clock nets run on Metal4 and Metal5, the trunk at double width
-and spacing.
+each tap gets a local tree of clusters of at most 8 sinks within 60 um. The bank array's width is cut into slots
+by its bank rows (each channel between facing banks, each gap between back-to-back banks, and the strips below and
+above the array), and every sink inside that width hangs on a tap of its own slot, on the rib at the array's nearer
+end, so that no tree net crosses a bank: the placement estimate draws such a net straight over the bank while the
+router takes it round the array's end, and on release-4's layout those nets made the skew at slow 0.639 ns after
+detailed routing against 0.297 ns estimated (run skew-1). Every clock gate is copied for each group of at most 16 of
+its registers within 120 um, so that a gated branch ends near its ungated neighbours (whole, the window columns'
+gates ended their trees 1.5 ns late). A macro's clock pin hangs, through a buffer of its own, on an ungated tree net
+of the slot that the pin faces, the input net of its nearest register's leaf buffer or a level above where that net
+is full; no tree net drives more than 8 loads. The tree is sized and balanced with Metal4 and Metal5 wire resistance,
+and clock nets are routed on Metal2 to Metal5 like the signals (kept on Metal4 and Metal5 they overflowed the bank
+channels' mouths, run grt-4), the trunk at double width and spacing.
 
 Branches are balanced with stages of ``sg13g2_buf_2`` until every branch ends within 0.2 ns of the latest. A window
 of 0.35 ns became a skew of 0.598 ns on the extracted layout of run signoff-3, so extraction adds about 0.25 ns, and
-the 0.2 ns window keeps the skew near 0.5 ns against the limit of 0.6 ns. On the final layout of run closing-3 the
-insertion delay is 2.265 to 2.805 ns (skew 0.539 ns) at the slow corner and 0.973 to 1.302 ns (skew 0.329 ns) at the
-fast corner, against the limit of 3.0 ns.
+the 0.2 ns window kept the skew near 0.5 ns against the limit of 0.6 ns until release-4 (0.681 ns on its final
+layout, run skew-1). With the slot taps, the extraction after detailed routing reads 2.196 to 2.583 ns (skew
+0.387 ns) at the slow corner and 0.954 to 1.207 ns (skew 0.252 ns) at the fast corner, against the limit of 3.0 ns
+(run skew-1; no final layout of this tree has been measured yet).
 
 Power grid
 ~~~~~~~~~~

@@ -23,6 +23,14 @@ specification's 0.6 ns (runs/release-4.rst). Release 1.2 is therefore not signed
 release bars, the hand-off views and the BIST run on its layout were not run. The release in force stays 1.1 below;
 its layout (release-3) is the one that a rebuild elsewhere may not give back.
 
+The skew's cause was traced in run skew-1 (runs/skew-1.rst): tree nets that crossed the bank array, estimated
+straight over the banks and routed round the array's end. Since 14757cf every sink inside the array's width hangs on
+a tap of its own slot and each macro's clock pin on a net of the slot it faces; on release-4's placement the skew at
+slow after detailed routing is 0.387 ns against 0.639 ns. The layout changes from the tree stage on, so run A has to
+be made again from empty at a commit with this flow; no final layout of it exists yet. On the machine of run skew-1
+the stages took about 2.4 times release-4's times (detailed routing 3,284 s against 1,339 s), which would put a
+from-empty `make signoff` near 9 hours, beyond one session, so run A waits for a machine of release-4's speed.
+
 ## Release 1.1
 
 Version 1.1, tagged `v1.1`. Its figures come from the release run release-3: `make signoff` in a clean clone of
@@ -111,8 +119,10 @@ Still open, as weaknesses that no check fails, each with its figure and cause:
   global routes, and the finish and GDS stages, equal in two environments (runs/repeat-3.rst). Not yet compared
   across environments: detailed routing, the antenna, ECO and electrical stages (run B of release 1.2).
 - The layout without the mirroring pass (release-4) misses the specification's clock skew at slow: 0.681 ns against
-  0.6 ns in the own clock report, though the sign-off passes; its setup margin at slow is +0.021 ns. The registers
-  that set the skew were not read yet.
+  0.6 ns in the own clock report, though the sign-off passes; its setup margin at slow is +0.021 ns. Cause: tree nets
+  across the bank array (run skew-1). The slot taps of 14757cf bring the skew after detailed routing to 0.387 ns on
+  the same placement; the ECO, electrical and later stages, the final skew and the setup margin with this tree are
+  not yet run.
 - Thin setup margin at slow: +0.122 ns (1.4% of the period), on the mask memory's read into the BIST
   (`u_mask.u_macro/B_DOUT[18]` to `u_mbist.mask_b_data_q[18]`), after the electrical stage's three rounds; the ECO
   stage left -1.742 ns on gates that its wire estimate did not see.
@@ -167,6 +177,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `make probe-environment [CLOCK_DB=...] [LENGTHS=...]` | the tree repair stage on one thread with one more variable of each length, printing the mirrored count and the result's hash (runs/repeat-2.rst; since fe2cb56 the stage has no mirroring pass, so the count is absent); it judges nothing |
 | `make taps-selftest [CHECK_DB=...]` | the grid stage's feed-point check (`flow/taps.tcl`) on the grid database: the plan's ten taps pass, and a VSS tap moved onto the VDD strap and a VDD tap moved onto the VSS strap each fail |
 | `make model-check` | regenerates the test cases and compares them with the committed ones |
+| `scripts/clock_arrivals.tcl`, `scripts/clock_path.tcl`, `scripts/clock_compare.py` | analysis for run records (runs/skew-1.rst): every clock pin's late arrival at slow from a placement estimate or extracted parasitics, one pin's clock path stage by stage, and the per-pin difference of two such lists; they judge nothing |
 
 ## Layout of the repository
 

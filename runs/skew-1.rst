@@ -86,6 +86,10 @@ Other figures of the same stages, base against slot taps: after the tree repair 
 -0.265 ns, hold +0.050 both, no overflow in either; detailed routing 0 violations in both, 274 against 275 antenna
 nets; cells after detailed routing 61,573 against 61,564.
 
-Not run: the antenna, ECO, electrical, finish and GDS stages on the slot taps, and the sign-off. The skew after the
+The antenna stage on the slot taps (``5_3`` e3f54213c6f3, 4,931 s beside another router run) left 1 antenna net
+after its three rounds (release-4: 0), which the ECO stage's own antenna rounds take; extracted there, the skew is
+0.402 ns at slow (2.199 to 2.601 ns) and 0.233 ns at fast (0.953 to 1.186 ns).
+
+Not run: the ECO, electrical, finish and GDS stages on the slot taps, and the sign-off. The skew after the
 ECO and electrical stages, and whether the flow still closes setup at slow (release-4 ended at +0.021 ns), are known
 only from a full run (release 1.2's run A).

@@ -107,7 +107,7 @@ testbench (16 runs in `make bench`, each against the model) with coverage and mu
 constraints of the four modes, the flow from synthesis to a filled GDS with scripted ECO and electrical stages on
 the routed database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the
 memory BIST on the final netlist with the PDK's models (`make bist-final`), the own checks, and the tapeout
-checklist in doc/integration.rst, generated from release-3. CI (`make test` on a clean clone of dffb44c with an empty HOME) passed 8 of 8 steps in about 1,075 s, the repeat of the placement stages in a second environment among them (equal digests).
+checklist in doc/integration.rst, generated from release-3. CI (`make test` on a clean clone of 31ddf1b with an empty HOME) passed 8 of 8 steps in about 2,180 s on a machine about 2.4 times slower than release-4's, beside a router run (1,075 s for dffb44c on the faster machine), the repeat of the placement stages in a second environment among them (equal digests).
 
 The block is signed off by `make signoff` (SIGNOFF PASS, release-3) and the release bars (`signoff run --release`, SIGNOFF PASS, release-signoff-3). signoff/pending is empty.
 Still open, as weaknesses that no check fails, each with its figure and cause:
@@ -116,8 +116,9 @@ Still open, as weaknesses that no check fails, each with its figure and cause:
   process environment changed (23,098 or 23,099 cells mirrored by `optimize_mirroring`; runs/repeat-2.rst), so a
   rebuild of release 1.1 elsewhere can give another layout, which is not known to close. Since fe2cb56 no stage
   runs the mirroring pass and the GDS carries no clock time; `make repeat-check` finds every stage through the
-  global routes, and the finish and GDS stages, equal in two environments (runs/repeat-3.rst). Not yet compared
-  across environments: detailed routing, the antenna, ECO and electrical stages (run B of release 1.2).
+  global routes, and the finish and GDS stages, equal in two environments (runs/repeat-3.rst), and detailed routing
+  and the antenna stage too (runs/repeat-4.rst, on the slot-tap flow). Not yet compared across environments: the
+  ECO and electrical stages (run B of release 1.2).
 - The layout without the mirroring pass (release-4) misses the specification's clock skew at slow: 0.681 ns against
   0.6 ns in the own clock report, though the sign-off passes; its setup margin at slow is +0.021 ns. Cause: tree nets
   across the bank array (run skew-1). The slot taps of 14757cf bring the skew after detailed routing to 0.387 ns on
@@ -172,7 +173,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `make scan-shift NETLIST=...` / `make xcheck [NETLIST=...]` | the scan shift through every chain / the four-state reset check |
 | `make paths` | the failing paths of the placed design, by unit |
 | `scripts/probe_mirroring.sh CLOCK_DB OUT [THREADS...]` | the tree repair stage run with a database before each step, and its mirroring pass alone in fresh sessions, with each database's hash (runs/repeat-1.rst); it judges nothing |
-| `make repeat-check STAGE=... [SOURCE=build folder] [AGAINST_SOURCE=1]` | one stage run in two environments (clone path, `HOME`, one variable more and one fewer) on the same inputs, every result file compared by digest; fails on any difference; with `AGAINST_SOURCE=1` only the second environment runs and is compared with SOURCE's own results (CI, on the placement stages; runs/repeat-3.rst) |
+| `make repeat-check STAGE=... [SOURCE=build folder] [AGAINST_SOURCE=1]` | one stage run in two environments (clone path, `HOME`, one variable more and one fewer) on the same inputs, every result file compared by digest; fails on any difference; with `AGAINST_SOURCE=1` only the second environment runs and is compared with SOURCE's own results (CI, on the placement stages; runs/repeat-3.rst and repeat-4.rst) |
 | `make compare-builds BUILD_A=... BUILD_B=...` | two runs' flow folders compared stage by stage, from synthesis to the filled GDS, every result file by digest (a SPEF's date line left out); fails on any difference or missing file |
 | `make probe-environment [CLOCK_DB=...] [LENGTHS=...]` | the tree repair stage on one thread with one more variable of each length, printing the mirrored count and the result's hash (runs/repeat-2.rst; since fe2cb56 the stage has no mirroring pass, so the count is absent); it judges nothing |
 | `make taps-selftest [CHECK_DB=...]` | the grid stage's feed-point check (`flow/taps.tcl`) on the grid database: the plan's ten taps pass, and a VSS tap moved onto the VDD strap and a VDD tap moved onto the VSS strap each fail |

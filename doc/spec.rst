@@ -436,7 +436,8 @@ elsewhere could give another layout; detailed placement ran the same step. On re
 against +0.071 ns at slow on placement parasitics); at detailed placement setup read 0.013 ns better without it (run
 repeat-3). ``make repeat-check STAGE=...`` runs a stage in two environments (clone path, ``HOME``, one variable more
 and one fewer) on the same inputs and fails on any difference in its results; CI runs it on the two placement
-stages. The GDS is written without clock times, so that one layout gives one file.
+stages, and every stage but the ECO and electrical stages has given equal results in both (runs repeat-3 and
+repeat-4). The GDS is written without clock times, so that one layout gives one file.
 
 The ECO stage extracts the routed layout at three corners and repairs hold, setup and slew in every mode, places the
 new cells legally, routes their nets again and extracts once more, for two rounds. Its repair judges each net on a

@@ -90,6 +90,11 @@ The antenna stage on the slot taps (``5_3`` e3f54213c6f3, 4,931 s beside another
 after its three rounds (release-4: 0), which the ECO stage's own antenna rounds take; extracted there, the skew is
 0.402 ns at slow (2.199 to 2.601 ns) and 0.233 ns at fast (0.953 to 1.186 ns).
 
-Not run: the ECO, electrical, finish and GDS stages on the slot taps, and the sign-off. The skew after the
+The ECO stage was started on this chain with under an hour of the session left, and its first round read, before
+any repair, setup at slow -1.621 ns in the functional mode (2 failing endpoints), hold +0.053 / +0.032 / -0.019 ns
+at slow, typical and fast, 40 slew and 47 capacitance misses at slow, and 1 antenna net (release-4's first round
+read -1.785 ns at slow). The run was left unfinished when the session's work landed; no later figure of it is used.
+
+Not run to the end: the ECO, electrical, finish and GDS stages on the slot taps, and the sign-off. The skew after the
 ECO and electrical stages, and whether the flow still closes setup at slow (release-4 ended at +0.021 ns), are known
 only from a full run (release 1.2's run A).

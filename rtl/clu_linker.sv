@@ -4,6 +4,7 @@ module clu_linker (
   input  logic              rst_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic              scan_en,
+  input  logic              port_hold,
   input  logic              count_valid,
   output logic              count_ready,
   input  logic [11:0]       count_column,
@@ -590,6 +591,7 @@ module clu_linker (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
+    .port_hold           (port_hold),
     .frame_restart       (frame_restart),
     .position_column     (position_column),
     .position_ring       (position_ring),
@@ -1038,6 +1040,7 @@ module clu_linker (
   clu_linker_parent u_parent (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_hold       (port_hold),
     .read            (read),
     .read_address    (read_address),
     .read_meets_write (read_meets_write),
@@ -1495,8 +1498,10 @@ module clu_linker (
   end
 
   // interlock, table ports and bookkeeping checks
+  // from a BIST start until rst_n the macros hold test patterns and the linker's state follows them, so the
+  // checks stand down
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !port_hold) begin
       assert (!start || end_written || (written_count > {{1'b0, position_column} + 13'd4,
                                                         (position_ring == 6'd63) ? position_ring : position_ring + 6'd1}));
       assert (!(compare_valid && (compare_tag == TAG_MERGE)) || (state == STATE_MERGE_WAIT));
@@ -1509,7 +1514,7 @@ module clu_linker (
       assert (!(find_compare && find_root) || (roots_count < 4'd14));
       assert (!(mask_a_men && mask_b_men && (mask_a_addr == mask_b_addr)));
       assert (free_count <= list_count);
-      assert ({9'd0, mask_pending} == written_count - {1'b0, mask_read_column, mask_read_ring});
+      assert ({8'd0, mask_pending} == written_count[17:0] - {mask_read_column, mask_read_ring});
       assert (mask_pending_any == (mask_pending != 10'd0));
       assert ((list_empty == (list_count == 10'd0)) && (list_single == (list_count == 10'd1)));
       assert (free_any == (free_count != 10'd0));

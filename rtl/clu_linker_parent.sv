@@ -3,6 +3,7 @@ module clu_linker_parent (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        port_hold,
   input  logic        read,
   input  logic [8:0]  read_address,
   input  logic        read_meets_write,
@@ -190,7 +191,7 @@ module clu_linker_parent (
   // the history, which is what lets the hop address bypass it. The older matches found ahead must equal a compare
   // at the capture stage.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !port_hold) begin
       assert (!(parent_a_men && parent_b_men && (parent_a_addr == parent_b_addr)));
       assert (!(hop_q && request_valid));
       assert (!(capture_valid && capture_follow && history_hit));

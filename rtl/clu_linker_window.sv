@@ -4,6 +4,7 @@ module clu_linker_window (
   input  logic              rst_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic              scan_en,
+  input  logic              port_hold,
   input  logic              frame_restart,
   input  logic [11:0]       position_column,
   input  logic [5:0]        position_ring,
@@ -507,7 +508,7 @@ module clu_linker_window (
   // the linker never writes a label in the cycle of a shift, the label's bank is never stale, and the two ports
   // of a flag memory never meet
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !port_hold) begin
       assert (!(label_write && shift));
       assert (!(label_write && !label_write_ready));
       assert (!label_write || (position_mod12 == {column_bank(position_column), position_column[1:0]}));

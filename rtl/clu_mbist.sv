@@ -386,10 +386,10 @@ module clu_mbist (
                  || (wide_b_check2_q && (expect2_q ? !(&parent_b_data_q) : (|parent_b_data_q)));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail_q <= 15'd0;
-    end else if (start) begin
+  // the flags keep their run's result through rst_n, which clears done at once while the test access port's copy
+  // of done stays high two more tck edges, and only the next start clears them
+  always_ff @(posedge clk) begin
+    if (start) begin
       fail_q <= 15'd0;
     end else begin
       fail_q <= fail_q | mismatch;

@@ -898,6 +898,7 @@ module noddy_clu #(
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .port_hold         (port_hold),
     .count_valid       (count_valid),
     .count_ready       (count_ready),
     .count_column      (count_column),

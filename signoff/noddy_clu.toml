@@ -74,7 +74,7 @@ reason = "the BIST done level crosses from clk to tck through the test access po
 scheme = "qualified"
 from = ["u_mbist.fail_q"]
 to = ["u_tap.dr_q"]
-reason = "the BIST fail flags enter the status register only while the synchronized done is high, after which they no longer change"
+reason = "the BIST fail flags enter the status register only while the synchronized done is high, and they change only from a start until done rises. A start needs the level seen low, which clears done in clk within three clk cycles and its synchronized copy two tck edges later, ahead of the four tck cycles the next start level takes to rise. rst_n, trst_n and a falling level clear done and keep the flags"
 
 # capture searches the capture edge's paths with scan_mode 1, where the reset synchronizer passes rst_n straight to
 # the core registers' resets (shift is not searched: it only shifts the chains)

@@ -268,7 +268,7 @@ register, ``IDCODE`` 0x0C10D001 after reset).
 Instruction    Code  Data register
 =============  ====  ==========================================================================
 ``IDCODE``     0001  32 bits, selected after reset
-``BIST_CTRL``  0010  1 bit, the BIST start level
+``BIST_CTRL``  0010  1 bit, the BIST start level, which Capture-DR loads
 ``BIST_STAT``  0011  16 bits, bit 0 done, bits 15:1 the fail flag of each SRAM
 ``BYPASS``     1111  1 bit, also selected by every other code
 =============  ====  ==========================================================================
@@ -277,7 +277,8 @@ A run goes as follows:
 
 1. Release ``rst_n`` and ``trst_n``, and hold ``scan_mode`` and ``scan_en`` at 0.
 2. Write 1 to ``BIST_CTRL``. The start level crosses to ``clk``, and a run starts on its rising edge only if the level
-   has been low since the last ``rst_n``.
+   has been low since the last ``rst_n``. A level that rises within four ``clk`` cycles after ``rst_n`` rises may
+   start no run.
 3. The stream ports close on the ``clk`` edge E that takes the start. The 10,240 memory operations fall on edges
    E + 3 to E + 10,242, and done rises on edge E + 10,245, about 89.1 us after E.
 4. Poll ``BIST_STAT`` until bit 0 is 1, then read the fail flags. They read 0 while done is low. Bits 1 to 10 are

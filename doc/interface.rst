@@ -84,25 +84,26 @@ Registers
 A write changes the shadow set. A frame uses the copy of the shadow set taken when its first point is accepted, so a
 write takes effect from the next frame that starts after it in the input stream. A read returns the shadow value.
 
-=======  =======================  =====  =========  ===========================================================
+=======  =======================  =====  ========= ================================================================================
 Address  Register                 Bits   Reset      Meaning
-=======  =======================  =====  =========  ===========================================================
+=======  =======================  =====  ========= ================================================================================
 0        ``core_threshold``       4:0    6          a point with at least this many neighbors is core
 1        ``noise_threshold``      4:0    3          a low-intensity point with fewer neighbors is weather noise
 2        ``intensity_threshold``  7:0    12         low intensity means at or below this value
-3        ``radius_floor``         7:0    5          smallest search radius, 2 cm units; a write of 0 is stored as 1
+3        ``radius_floor``         7:0    5          smallest search radius, 2 cm units; a write whose bits 7:0 are 0 is stored as 1
 4        ``radius_slope``         7:0    24         radius per unit of horizontal range, in units of 1/4096
 5        ``status``               3:0    0          sticky flags, write 1 to clear (below)
 6        ``identity``             15:0   0xC1D0+L   read only; L is the number of distance lanes
-=======  =======================  =====  =========  ===========================================================
+=======  =======================  =====  ========= ================================================================================
 
-Writes to other addresses and to ``identity`` are ignored. Reads of other addresses return 0. The ``status`` flags
-are bit 0 label overflow, bit 1 short column, bit 2 long column and bit 3 framing error. A flag is set in the cycle
-the event is detected and stays set until a write with a 1 in its position or ``rst_n``. A write to ``status`` takes
-effect at once, not at the next frame. The short column, long column and framing flags are set when the parser
-meets the event. The label overflow flag is set when the linker allocates, which can be up to two frames after the
-input has passed that point, so a read of ``status`` is a function of the input stream only where no frame that could
-overflow is still being linked. The end record carries each frame's own flags without that uncertainty.
+Data bits above a register's width are ignored. Writes to other addresses and to ``identity`` are ignored. Reads of
+other addresses return 0. The ``status`` flags are bit 0 label overflow, bit 1 short column, bit 2 long column and
+bit 3 framing error. A flag is set in the cycle the event is detected and stays set until a write with a 1 in its
+position or ``rst_n``. A write to ``status`` takes effect at once, not at the next frame. The short column, long
+column and framing flags are set when the parser meets the event. The label overflow flag is set when the linker
+allocates, which can be up to two frames after the input has passed that point, so a read of ``status`` is a function
+of the input stream only where no frame that could overflow is still being linked. The end record carries each
+frame's own flags without that uncertainty.
 
 Labeled point stream
 --------------------
@@ -126,7 +127,7 @@ Record stream
 -------------
 
 A record is one or two words. ``m_axis_rec_tlast`` is set on its last word, and the words of a record are never
-separated by another record. Bits 31:29 give the kind. Unused bits are 0.
+separated by another record. Bits 31:29 of every word give the kind. Unused bits are 0.
 
 ==========  =====  ==========================================================================
 Kind        Code   Words
@@ -149,10 +150,9 @@ Ordering
 Points leave in slot order. The linker emits records in the order of its steps (see the specification, section
 Linking). A record of the sweep step at slot k leaves after the labeled point of slot k - 1 has been accepted and
 before the point of slot k, which may carry the label that the record retires. A merge record that arises while slot
-k is linked leaves only after the point of slot k has been accepted. The records of the end of a frame leave after
-its last point. Read-back records keep the order of their
-read packets among themselves. Their place among the linker's records is free, but a read-back never splits a
-two-word record.
+k is linked leaves only after the point of slot k has been accepted and before the point of slot k + 1. The records
+of the end of a frame leave after its last point. Read-back records keep the order of their read packets among
+themselves. Their place among the linker's records is free, but a read-back never splits a two-word record.
 
 A full record queue stalls the linker and, behind it, the input. The content of both output streams is a function of
 the input stream alone. Valid gaps on the input and back-pressure on either output change only when words move.
@@ -185,15 +185,17 @@ Resets
 ------
 
 ``rst_n`` alone resets the whole ``clk`` domain: registers to their reset values, the free list, frame numbers, every
-queue and the sticky flags. It does not change the test access port. While the ``clk`` domain is in reset,
-``s_axis_tready``, ``m_axis_pt_tvalid`` and ``m_axis_rec_tvalid`` are low. Points in flight are lost. The reset is
-released two ``clk`` edges after ``rst_n`` rises, and ``s_axis_tready`` is high at most four cycles after that. A
-point presented from the first cycle after ``rst_n`` rises is accepted once ``s_axis_tready`` is high and starts a new
-frame.
+queue and the sticky flags. It keeps the BIST fail flags, which only the next run clears, and does not change the
+test access port. While the ``clk`` domain is in reset, ``s_axis_tready``, ``m_axis_pt_tvalid`` and
+``m_axis_rec_tvalid`` are low. Points in flight are lost. The reset is released two ``clk`` edges after ``rst_n``
+rises, and ``s_axis_tready`` is high at most four cycles after that. An idle block holds ``s_axis_tready`` high. A
+point presented from the first cycle after ``rst_n`` rises is accepted once ``s_axis_tready`` is high and starts a
+new frame.
 
 ``trst_n`` alone resets the test access port: the instruction register to ``IDCODE`` and the BIST start level to 0.
 It does not change the ``clk`` domain, except that a BIST run in progress is aborted. The test access port ignores
-``tms`` while ``trst_n`` is low, and captures in its first ``tck`` cycle after ``trst_n`` rises.
+``tms`` while ``trst_n`` is low, and captures in its first ``tck`` cycle after ``trst_n`` rises. Test-Logic-Reset
+entered through ``tms`` does the same, so it also stops a run.
 
 Memory BIST
 -----------
@@ -210,10 +212,14 @@ Test access port
 Instruction    Code  Data register
 =============  ====  ==========================================================================
 ``IDCODE``     0001  32 bits, 0x0C10D001, selected after reset
-``BIST_CTRL``  0010  1 bit, the BIST start level
+``BIST_CTRL``  0010  1 bit, the BIST start level, which Capture-DR loads
 ``BIST_STAT``  0011  16 bits, bit 0 done, bits 15:1 fail flag of each macro
 ``BYPASS``     1111  1 bit
 =============  ====  ==========================================================================
 
-Other codes select ``BYPASS``. The instruction register captures 0001. A run is March C- over 512 addresses, twice, so 10,240 memory operations. The stream ports close on the ``clk`` edge E on which the controller takes the start, its commands reach the copies beside the macros one edge later, and the operations fall on edges E + 3 to E + 10,242. Done rises on edge E + 10,245, once the last read has been registered and compared. The fail flags are captured only while the synchronized done is high, and read 0
-otherwise. Their order is bank 0 to bank 9, flag memory 0 to 2, mask memory, parent table.
+Other codes select ``BYPASS``. The instruction register captures 0001. A run is March C- over 512 addresses, twice,
+so 10,240 memory operations. The stream ports close on the ``clk`` edge E on which the controller takes the start,
+its commands reach the copies beside the macros one edge later, and the operations fall on edges E + 3 to E + 10,242.
+Done rises on edge E + 10,245, once the last read has been registered and compared. The fail flags are captured only
+while the synchronized done is high, and read 0 otherwise. Their order is bank 0 to bank 9, flag memory 0 to 2, mask
+memory, parent table.

@@ -17,8 +17,10 @@ Sizes
 -----
 
 The sensor gives 64 rings by 4,096 columns at 20 Hz, which is 5.24 M points/s or one point per 21.9 cycles. The block
-must sustain one point per 11 cycles. Counting takes ceil(26/LANES) cycles a point, 5 with the planned 6 lanes and 7
-with 4. The linker must average at most 8 cycles a point on a dense scene, which leaves 3 cycles of margin.
+must sustain one point per 11 cycles. The figure holds on the dense scene. Slots that merge or retire several labels
+take longer: 13 roots merging at one slot give about 20 cycles a point, and singletons at ``core_threshold`` 0 about
+11. Counting takes ceil(26/LANES) cycles a point, 5 with the planned 6 lanes and 7 with 4. The linker must average at
+most 8 cycles a point on a dense scene, which leaves 3 cycles of margin.
 
 The requirements estimate the block at 32,000 standard cells. With 4 lanes, the fewest that meet the throughput, the
 synthesized netlist holds 38,854 logic cells at the first freeze (commit 5a47689) and 40,066 at the closure freeze
@@ -364,9 +366,11 @@ shifting never resets the chains. ``trst_n`` resets the test access port alone.
 
 The BIST start level crosses from ``tck`` to ``clk`` through ``clu_sync``. A run starts on a rising edge of the
 synchronized level, armed only once the level has been seen low since the last ``rst_n``, so a start level left high
-across ``rst_n`` never starts a second run. A falling level stops the run. The done level crosses back through
-``clu_sync``, and the fail flags are captured only while the synchronized done is high, so they cross as qualified
-data. No multicycle path is used.
+across ``rst_n`` never starts a second run. A level that rises within four ``clk`` cycles after ``rst_n`` rises may
+start no run. A falling level stops the run. The done level crosses back through ``clu_sync``, and the fail flags are
+captured only while the synchronized done is high, so they cross as qualified data. The flags change only during a
+run. ``rst_n``, ``trst_n`` and a falling level clear done and keep the flags, so a capture that shows done also shows
+its run's flags. No multicycle path is used.
 
 Implementation
 --------------

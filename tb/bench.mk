@@ -1,9 +1,13 @@
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-cases
 
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/bench
 BENCH_PERIOD_NS := 8.696
 BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# a frame of 4,096 columns is too large to commit, so the model writes its case here
+BENCH_CASES := $(BENCH_DIR)/cases
+BENCH_GENERATED := $(BENCH_CASES)/frame_4096.in.hex
 
 BENCH_SOURCES := $(wildcard rtl/*.sv) tb/noddy_clu_tb.sv
 
@@ -34,7 +38,8 @@ BENCH_RUNS := \
 	"+test=exhaustion" \
 	"+test=malformed" \
 	"+test=sparse" \
-	"+test=wall"
+	"+test=wall" \
+	"+test=frame_4096 +cases=$(BENCH_CASES)"
 
 # Verilator turns the cells' specify blocks into plain assignments of their delayed signals, so the clock gate
 # and clock mux simulate as logic.
@@ -46,8 +51,13 @@ $(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_MODELS) tb/bench.mk
 
 bench-build: $(BENCH_BIN)
 
+$(BENCH_GENERATED): $(wildcard model/*.py)
+	python3 model/make_frame_case.py --out $(BENCH_CASES)
+
+bench-cases: $(BENCH_GENERATED)
+
 # a run passes when its last line before $finish is BENCH PASS and nothing failed on the way
-bench: $(BENCH_BIN)
+bench: $(BENCH_BIN) $(BENCH_GENERATED)
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 		name=$$(echo $$run | sed 's/+//g; s/ /,/g; s/\//_/g'); \

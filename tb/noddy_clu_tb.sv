@@ -4,7 +4,7 @@ module noddy_clu_tb;
 
   import clu_memory_watch::*;
 
-  localparam int MAX_BEATS = 1 << 17;
+  localparam int MAX_BEATS = 1 << 19;
   localparam int MAX_RECORDS = 1 << 16;
   localparam int MAX_READS = 1 << 10;
   localparam int SHOWN = 6;
@@ -14,6 +14,7 @@ module noddy_clu_tb;
   localparam int LINKER_KPOINT_LIMIT = 8000;
   localparam int LONG_FRAME_COLUMNS = 257;
   localparam int BIST_POLLS = 1000;
+  localparam int FRAME_SLOTS = 4096 * 64;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CTRL = 4'b0010;
@@ -1364,6 +1365,28 @@ module noddy_clu_tb;
     if (!long_frame) report($sformatf("case wall has no frame of %0d columns or more", LONG_FRAME_COLUMNS));
   endtask
 
+  // a full turn of 4,096 columns, one cluster of every slot
+  task automatic test_frame_4096();
+    bit full_frame;
+    bit saturated;
+    set_traffic(GAP_NONE, 0, 100, 100);
+    run_case("frame_4096");
+
+    // tuser[0] on the first point, tlast on every ring 63, tuser[1] on the last point and the frame's last word
+    full_frame = in_count >= FRAME_SLOTS && pt_count >= FRAME_SLOTS && pt_file[FRAME_SLOTS][64];
+    for (int beat = 1; beat <= FRAME_SLOTS && full_frame; beat++) begin
+      if (in_file[beat][63] || in_file[beat][64] != (beat % 64 == 0)
+          || in_file[beat][65] != (beat == 1) || in_file[beat][66] != (beat == FRAME_SLOTS))
+        full_frame = 1'b0;
+      if (beat < FRAME_SLOTS && pt_file[beat][64]) full_frame = 1'b0;
+    end
+    saturated = 1'b0;
+    for (int record = 1; record <= rec_count; record++)
+      if (rec_file[record][31:29] == 3'd3 && !rec_file[record][32] && rec_file[record][17:0] == '1) saturated = 1'b1;
+    if (!full_frame) report("case frame_4096 has no frame of exactly 4,096 columns");
+    if (!saturated) report("case frame_4096 closes no cluster with a saturated count");
+  endtask
+
   initial begin
     string test;
     int    seed;
@@ -1395,6 +1418,7 @@ module noddy_clu_tb;
       "malformed": test_malformed();
       "sparse": test_sparse();
       "wall": test_wall();
+      "frame_4096": test_frame_4096();
       default: fail_now($sformatf("unknown test '%s'", test));
     endcase
 

@@ -768,6 +768,7 @@ module noddy_clu_tb;
   // test access port, one scan at a time, driven on the falling edge of tck and sampled on the rising edge
   typedef enum int {
     TAP_RESET,
+    TAP_RETURN,
     TAP_INSTRUCTION,
     TAP_DATA
   } tap_command_t;
@@ -779,6 +780,7 @@ module noddy_clu_tb;
   real          tap_capture_ns = 0.0;
   logic [31:0]  tap_data_in = '0;
   logic [31:0]  tap_data_out = '0;
+  event         tap_data_select;
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output logic tdo_value);
     @(negedge tck);
@@ -794,14 +796,17 @@ module noddy_clu_tb;
     forever begin
       wait (tap_busy);
       tap_data_out = '0;
-      if (tap_command == TAP_RESET) begin
-        trst_n = 1'b0;
-        tms = 1'b1;
-        repeat (3) @(negedge tck);
-        trst_n = 1'b1;
+      if (tap_command == TAP_RESET || tap_command == TAP_RETURN) begin
+        if (tap_command == TAP_RESET) begin
+          trst_n = 1'b0;
+          tms = 1'b1;
+          repeat (3) @(negedge tck);
+          trst_n = 1'b1;
+        end
         repeat (5) tap_step(1'b1, 1'b0, unused);
       end else begin
         tap_step(1'b1, 1'b0, unused);
+        if (tap_command == TAP_DATA) -> tap_data_select;
         if (tap_command == TAP_INSTRUCTION) tap_step(1'b1, 1'b0, unused);
         tap_step(1'b0, 1'b0, unused);
 
@@ -837,6 +842,12 @@ module noddy_clu_tb;
   task automatic tap_reset();
     logic [31:0] unused;
     tap_run(TAP_RESET, 0, '0, unused);
+  endtask
+
+  // five tms ones reach Test-Logic-Reset from any state, with trst_n left alone
+  task automatic tap_return();
+    logic [31:0] unused;
+    tap_run(TAP_RETURN, 0, '0, unused);
   endtask
 
   task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
@@ -1247,13 +1258,13 @@ module noddy_clu_tb;
   endfunction
 
   // the memory models read the same list and give each named macro a read fault
-  task automatic test_mbist_fault();
+  function automatic void expect_memory_faults(string test);
     string list;
     string memory;
     bit    named;
     int    flag;
 
-    if (!$value$plusargs("memory_fault=%s", list)) fail_now("test mbist_fault needs +memory_fault");
+    if (!$value$plusargs("memory_fault=%s", list)) fail_now($sformatf("test %s needs +memory_fault", test));
     memory = "";
     named = 1'b1;
     for (int index = 0; index <= list.len(); index++) begin
@@ -1270,7 +1281,10 @@ module noddy_clu_tb;
       end
     end
     $display("BIST fail flags due %b", expected_fail);
+  endfunction
 
+  task automatic test_mbist_fault();
+    expect_memory_faults("mbist_fault");
     set_traffic(GAP_NONE, 0, 100, 100);
     tap_reset();
     check_idcode();
@@ -1387,6 +1401,129 @@ module noddy_clu_tb;
     if (!saturated) report("case frame_4096 closes no cluster with a saturated count");
   endtask
 
+  // A capture that shows done must show the run's fail flags, so after a failing run every BIST_STAT scan reads
+  // either the run's whole status or nothing.
+  function automatic void check_status_whole(logic [15:0] status, string when);
+    if (status !== {expected_fail, 1'b1} && status !== 16'h0000)
+      report($sformatf("BIST_STAT reads %h %s, where only %h or 0000 may be read", status, when,
+                       {expected_fail, 1'b1}));
+  endfunction
+
+  task automatic poll_status_whole(input int scans, input string when);
+    logic [31:0] captured;
+    for (int scan = 0; scan < scans; scan++) begin
+      tap_dr(16, '0, captured);
+      check_status_whole(captured[15:0], when);
+    end
+  endtask
+
+  task automatic poll_until_low(input string when);
+    logic [31:0] captured;
+    captured = 32'h1;
+    for (int poll = 0; poll < BIST_POLLS && captured[0] !== 1'b0; poll++) begin
+      tap_dr(16, '0, captured);
+      check_status_whole(captured[15:0], when);
+    end
+    if (captured[0] !== 1'b0) fail_now($sformatf("BIST done stayed high %s", when));
+  endtask
+
+  // rst_n falls at once, off the clk grid, and drive_cycle releases it on the fifth falling edge after
+  function automatic void assert_clk_reset();
+    ports_closed = 1'b0;
+    probe_valid = 1'b0;
+    ready_seen = 1'b0;
+    rst_n = 1'b0;
+    reset_left = 4;
+  endfunction
+
+  // A BIST_STAT scan with one reset asserted offset_ns after the tck edge that enters Select-DR-Scan. Capture-DR
+  // follows one tck period later and captures on the edge after it, so offsets below two periods fall inside.
+  task automatic status_scan_with_reset(input bit tap_pin, input real offset_ns, output logic [15:0] status,
+                                        output real before_capture_ns);
+    logic [31:0] captured;
+    real         reset_ns;
+    reset_ns = 0.0;
+    fork
+      tap_dr(16, '0, captured);
+      begin
+        @(tap_data_select);
+        #(offset_ns);
+        reset_ns = $realtime;
+        if (tap_pin) begin
+          trst_n = 1'b0;
+          repeat (2) @(negedge tck);
+          trst_n = 1'b1;
+        end else begin
+          assert_clk_reset();
+        end
+      end
+    join
+    status = captured[15:0];
+    before_capture_ns = tap_capture_ns - reset_ns;
+    if (before_capture_ns <= 0.0)
+      report($sformatf("reset at %0.1f ns fell after the capture edge at %0.1f ns", reset_ns, tap_capture_ns));
+  endtask
+
+  // a start from idle waits out the linker's initialisation of the parent table after rst_n
+  task automatic bist_to_done();
+    while (edges_since_reset < 1000) @(posedge clk);
+    start_bist(POLL_NONE);
+    wait_bist_done(1'b1);
+  endtask
+
+  task automatic test_bist_reset_status();
+    logic [15:0] status;
+    real         offset_ns;
+    real         before_capture_ns;
+
+    expect_memory_faults("bist_reset_status");
+    if (expected_fail == '0) fail_now("test bist_reset_status needs a fault in +memory_fault");
+    set_traffic(GAP_NONE, 0, 100, 100);
+    tap_reset();
+    check_idcode();
+
+    // rst_n alone across the window, one run each, then the start level cleared
+    for (int step = 0; step < 8; step++) begin
+      offset_ns = 4.0 + 10.0 * step;
+      bist_to_done();
+      status_scan_with_reset(1'b0, offset_ns, status, before_capture_ns);
+      $display("rst_n %0.1f ns after Select-DR-Scan, %0.1f ns before the capture edge: BIST_STAT %h", offset_ns,
+               before_capture_ns, status);
+      check_status_whole(status, $sformatf("with rst_n asserted %0.1f ns after Select-DR-Scan", offset_ns));
+      poll_status_whole(4, "after rst_n");
+      set_bist_start(1'b0);
+      select_instruction(IR_BIST_STAT);
+      poll_until_low("after rst_n and the start level's fall");
+      pulse_reset();
+    end
+
+    // trst_n alone in the same window breaks that scan, so only the scans after it are judged
+    for (int step = 0; step < 3; step++) begin
+      offset_ns = 4.0 + 35.0 * step;
+      bist_to_done();
+      status_scan_with_reset(1'b1, offset_ns, status, before_capture_ns);
+      $display("trst_n %0.1f ns after Select-DR-Scan, %0.1f ns before the capture edge", offset_ns,
+               before_capture_ns);
+      tap_return();
+      select_instruction(IR_BIST_STAT);
+      poll_until_low($sformatf("after trst_n asserted %0.1f ns after Select-DR-Scan", offset_ns));
+      poll_status_whole(4, "after trst_n");
+      pulse_reset();
+    end
+
+    // start level falling
+    bist_to_done();
+    set_bist_start(1'b0);
+    select_instruction(IR_BIST_STAT);
+    poll_until_low("after the start level fell");
+    poll_status_whole(4, "after the start level fell");
+    pulse_reset();
+
+    // the block works again once the faults are gone
+    memory_faults_on = 1'b0;
+    run_case("reset");
+  endtask
+
   initial begin
     string test;
     int    seed;
@@ -1419,6 +1556,7 @@ module noddy_clu_tb;
       "sparse": test_sparse();
       "wall": test_wall();
       "frame_4096": test_frame_4096();
+      "bist_reset_status": test_bist_reset_status();
       default: fail_now($sformatf("unknown test '%s'", test));
     endcase
 

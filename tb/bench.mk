@@ -40,6 +40,7 @@ BENCH_RUNS := \
 	"+test=sparse" \
 	"+test=wall" \
 	"+test=bist_reset_status +memory_fault=u_bank9:a:45:21:0,u_flag1:b:222:0:1,u_flag2:b:104:6:1" \
+	"+test=bist_busy" \
 	"+test=frame_4096 +cases=$(BENCH_CASES)"
 
 # Verilator turns the cells' specify blocks into plain assignments of their delayed signals, so the clock gate

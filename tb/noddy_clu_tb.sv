@@ -103,9 +103,11 @@ module noddy_clu_tb;
   end
 
   // tck is started off the clk grid on purpose, so the two never keep a fixed phase
-  real tck_phase_ns = 0.0;
-  real tck_hold_ns = 0.0;
-  bit  tck_align = 1'b0;
+  real    tck_phase_ns = 0.0;
+  real    tck_hold_ns = 0.0;
+  bit     tck_align = 1'b0;
+  longint tck_align_edge = 0;
+  bit     tck_align_late = 1'b0;
 
   initial begin
     void'($value$plusargs("tck_phase_ns=%f", tck_phase_ns));
@@ -114,8 +116,10 @@ module noddy_clu_tb;
       #(TCK_PERIOD_NS / 2.0) tck = 1'b1;
       #(TCK_PERIOD_NS / 2.0) tck = 1'b0;
 
-      // low phase stretched on request, to a set phase of clk or by a set time
+      // low phase stretched on request, to a set phase of clk after a set clk edge, or by a set time
       if (tck_align) begin
+        tck_align_late = tck_align_edge > 0 && edge_count >= tck_align_edge;
+        while (edge_count < tck_align_edge) @(posedge clk);
         @(posedge clk);
         #(TCK_ALIGN_NS);
         tck_align = 1'b0;
@@ -996,7 +1000,7 @@ module noddy_clu_tb;
   // The start level needs two synchronizer stages and an edge detector before BIST can take the macros, so the
   // closed-port check begins 16 cycles after Update-DR. A start that is not from idle finds the ports closed or
   // busy, so its take edge is not seen and the run cannot be timed.
-  task automatic start_bist(input bist_poll_t poll, input bit from_idle = 1'b1);
+  task automatic start_bist(input bist_poll_t poll, input bit from_idle = 1'b1, input longint align_edge = 0);
     logic [31:0] unused;
     real         done_ns;
     bit          quiet;
@@ -1011,8 +1015,11 @@ module noddy_clu_tb;
     // held low for tck_phase_ns. Done is polled on tck edges counted from the start, so only this hold moves its
     // rise across the tck grid, and five runs at holds 8 ns apart put a one-cycle shift of done across an edge in
     // at least one of them.
+    tck_align_edge = align_edge;
     tck_align = 1'b1;
     wait (!tck_align);
+    tck_align_edge = 0;
+    if (tck_align_late) report($sformatf("the BIST start scan was due after clk edge %0d and came late", align_edge));
     tap_dr(1, 32'h1, unused);
     bist_start_edge = edge_count;
     bist_watch = 1'b1;
@@ -1401,6 +1408,44 @@ module noddy_clu_tb;
     if (!saturated) report("case frame_4096 closes no cluster with a saturated count");
   endtask
 
+  // BIST started while the linker is busy with a dense frame. Whether a find is in flight when the BIST takes the
+  // macros depends on the start's cycle within the linker's work on a slot, so at each of several points of the
+  // frame the start steps through seven consecutive cycles, a slot time at the slowest count. Every start but the
+  // last of a point is stopped by clearing the start level, and the last runs to done, both followed by the
+  // sequence after a run.
+  task automatic test_bist_busy();
+    int     points [6] = '{2000, 2250, 2500, 2750, 3000, 7500};
+    longint target;
+    longint started;
+    set_traffic(GAP_NONE, 0, 100, 100);
+    tap_reset();
+    foreach (points[point]) begin
+      for (int step = 0; step < 7; step++) begin
+        case_load("dense");
+        arm_case(4);
+        wait (case_running);
+        wait (first_in_edge >= 0);
+
+        // the start scan is held to a set clk edge, after the instruction scan ahead of it
+        target = first_in_edge + points[point] + step;
+        while (edge_count < target - 60) @(posedge clk);
+        if (case_done) report("case dense was not in mid-traffic at the BIST start");
+        start_bist(POLL_NONE, 1'b0, target);
+        started = bist_start_edge - first_in_edge;
+        $display("BIST started %0d cycles after the first input transfer of case dense", started);
+        if (started < 2000 || started > 8000)
+          report($sformatf("BIST started %0d cycles into case dense, outside 2,000 to 8,000", started));
+        cut_case();
+
+        if (step == 6) wait_bist_done(1'b1);
+        set_bist_start(1'b0);
+        wait_bist_done(1'b0);
+      end
+      set_traffic(GAP_NONE, 0, 100, 100);
+      run_case("reset");
+    end
+  endtask
+
   // A capture that shows done must show the run's fail flags, so after a failing run every BIST_STAT scan reads
   // either the run's whole status or nothing.
   function automatic void check_status_whole(logic [15:0] status, string when);
@@ -1556,6 +1601,7 @@ module noddy_clu_tb;
       "sparse": test_sparse();
       "wall": test_wall();
       "frame_4096": test_frame_4096();
+      "bist_busy": test_bist_busy();
       "bist_reset_status": test_bist_reset_status();
       default: fail_now($sformatf("unknown test '%s'", test));
     endcase

@@ -4,7 +4,7 @@ module noddy_clu_tb;
 
   import clu_memory_watch::*;
 
-  localparam int MAX_BEATS = 1 << 17;
+  localparam int MAX_BEATS = 1 << 19;
   localparam int MAX_RECORDS = 1 << 16;
   localparam int MAX_READS = 1 << 10;
   localparam int SHOWN = 6;
@@ -14,6 +14,7 @@ module noddy_clu_tb;
   localparam int LINKER_KPOINT_LIMIT = 8000;
   localparam int LONG_FRAME_COLUMNS = 257;
   localparam int BIST_POLLS = 1000;
+  localparam int FRAME_SLOTS = 4096 * 64;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CTRL = 4'b0010;
@@ -102,9 +103,11 @@ module noddy_clu_tb;
   end
 
   // tck is started off the clk grid on purpose, so the two never keep a fixed phase
-  real tck_phase_ns = 0.0;
-  real tck_hold_ns = 0.0;
-  bit  tck_align = 1'b0;
+  real    tck_phase_ns = 0.0;
+  real    tck_hold_ns = 0.0;
+  bit     tck_align = 1'b0;
+  longint tck_align_edge = 0;
+  bit     tck_align_late = 1'b0;
 
   initial begin
     void'($value$plusargs("tck_phase_ns=%f", tck_phase_ns));
@@ -113,8 +116,10 @@ module noddy_clu_tb;
       #(TCK_PERIOD_NS / 2.0) tck = 1'b1;
       #(TCK_PERIOD_NS / 2.0) tck = 1'b0;
 
-      // low phase stretched on request, to a set phase of clk or by a set time
+      // low phase stretched on request, to a set phase of clk after a set clk edge, or by a set time
       if (tck_align) begin
+        tck_align_late = tck_align_edge > 0 && edge_count >= tck_align_edge;
+        while (edge_count < tck_align_edge) @(posedge clk);
         @(posedge clk);
         #(TCK_ALIGN_NS);
         tck_align = 1'b0;
@@ -767,6 +772,7 @@ module noddy_clu_tb;
   // test access port, one scan at a time, driven on the falling edge of tck and sampled on the rising edge
   typedef enum int {
     TAP_RESET,
+    TAP_RETURN,
     TAP_INSTRUCTION,
     TAP_DATA
   } tap_command_t;
@@ -778,6 +784,7 @@ module noddy_clu_tb;
   real          tap_capture_ns = 0.0;
   logic [31:0]  tap_data_in = '0;
   logic [31:0]  tap_data_out = '0;
+  event         tap_data_select;
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output logic tdo_value);
     @(negedge tck);
@@ -793,14 +800,17 @@ module noddy_clu_tb;
     forever begin
       wait (tap_busy);
       tap_data_out = '0;
-      if (tap_command == TAP_RESET) begin
-        trst_n = 1'b0;
-        tms = 1'b1;
-        repeat (3) @(negedge tck);
-        trst_n = 1'b1;
+      if (tap_command == TAP_RESET || tap_command == TAP_RETURN) begin
+        if (tap_command == TAP_RESET) begin
+          trst_n = 1'b0;
+          tms = 1'b1;
+          repeat (3) @(negedge tck);
+          trst_n = 1'b1;
+        end
         repeat (5) tap_step(1'b1, 1'b0, unused);
       end else begin
         tap_step(1'b1, 1'b0, unused);
+        if (tap_command == TAP_DATA) -> tap_data_select;
         if (tap_command == TAP_INSTRUCTION) tap_step(1'b1, 1'b0, unused);
         tap_step(1'b0, 1'b0, unused);
 
@@ -836,6 +846,12 @@ module noddy_clu_tb;
   task automatic tap_reset();
     logic [31:0] unused;
     tap_run(TAP_RESET, 0, '0, unused);
+  endtask
+
+  // five tms ones reach Test-Logic-Reset from any state, with trst_n left alone
+  task automatic tap_return();
+    logic [31:0] unused;
+    tap_run(TAP_RETURN, 0, '0, unused);
   endtask
 
   task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
@@ -984,7 +1000,7 @@ module noddy_clu_tb;
   // The start level needs two synchronizer stages and an edge detector before BIST can take the macros, so the
   // closed-port check begins 16 cycles after Update-DR. A start that is not from idle finds the ports closed or
   // busy, so its take edge is not seen and the run cannot be timed.
-  task automatic start_bist(input bist_poll_t poll, input bit from_idle = 1'b1);
+  task automatic start_bist(input bist_poll_t poll, input bit from_idle = 1'b1, input longint align_edge = 0);
     logic [31:0] unused;
     real         done_ns;
     bit          quiet;
@@ -999,8 +1015,11 @@ module noddy_clu_tb;
     // held low for tck_phase_ns. Done is polled on tck edges counted from the start, so only this hold moves its
     // rise across the tck grid, and five runs at holds 8 ns apart put a one-cycle shift of done across an edge in
     // at least one of them.
+    tck_align_edge = align_edge;
     tck_align = 1'b1;
     wait (!tck_align);
+    tck_align_edge = 0;
+    if (tck_align_late) report($sformatf("the BIST start scan was due after clk edge %0d and came late", align_edge));
     tap_dr(1, 32'h1, unused);
     bist_start_edge = edge_count;
     bist_watch = 1'b1;
@@ -1246,13 +1265,13 @@ module noddy_clu_tb;
   endfunction
 
   // the memory models read the same list and give each named macro a read fault
-  task automatic test_mbist_fault();
+  function automatic void expect_memory_faults(string test);
     string list;
     string memory;
     bit    named;
     int    flag;
 
-    if (!$value$plusargs("memory_fault=%s", list)) fail_now("test mbist_fault needs +memory_fault");
+    if (!$value$plusargs("memory_fault=%s", list)) fail_now($sformatf("test %s needs +memory_fault", test));
     memory = "";
     named = 1'b1;
     for (int index = 0; index <= list.len(); index++) begin
@@ -1269,7 +1288,10 @@ module noddy_clu_tb;
       end
     end
     $display("BIST fail flags due %b", expected_fail);
+  endfunction
 
+  task automatic test_mbist_fault();
+    expect_memory_faults("mbist_fault");
     set_traffic(GAP_NONE, 0, 100, 100);
     tap_reset();
     check_idcode();
@@ -1364,6 +1386,189 @@ module noddy_clu_tb;
     if (!long_frame) report($sformatf("case wall has no frame of %0d columns or more", LONG_FRAME_COLUMNS));
   endtask
 
+  // a full turn of 4,096 columns, one cluster of every slot
+  task automatic test_frame_4096();
+    bit full_frame;
+    bit saturated;
+    set_traffic(GAP_NONE, 0, 100, 100);
+    run_case("frame_4096");
+
+    // tuser[0] on the first point, tlast on every ring 63, tuser[1] on the last point and the frame's last word
+    full_frame = in_count >= FRAME_SLOTS && pt_count >= FRAME_SLOTS && pt_file[FRAME_SLOTS][64];
+    for (int beat = 1; beat <= FRAME_SLOTS && full_frame; beat++) begin
+      if (in_file[beat][63] || in_file[beat][64] != (beat % 64 == 0)
+          || in_file[beat][65] != (beat == 1) || in_file[beat][66] != (beat == FRAME_SLOTS))
+        full_frame = 1'b0;
+      if (beat < FRAME_SLOTS && pt_file[beat][64]) full_frame = 1'b0;
+    end
+    saturated = 1'b0;
+    for (int record = 1; record <= rec_count; record++)
+      if (rec_file[record][31:29] == 3'd3 && !rec_file[record][32] && rec_file[record][17:0] == '1) saturated = 1'b1;
+    if (!full_frame) report("case frame_4096 has no frame of exactly 4,096 columns");
+    if (!saturated) report("case frame_4096 closes no cluster with a saturated count");
+  endtask
+
+  // BIST started while the linker is busy with a dense frame. Whether a find is in flight when the BIST takes the
+  // macros depends on the start's cycle within the linker's work on a slot, so at each of several points of the
+  // frame the start steps through seven consecutive cycles, a slot time at the slowest count. Every start but the
+  // last of a point is stopped by clearing the start level, and the last runs to done, both followed by the
+  // sequence after a run.
+  task automatic test_bist_busy();
+    int     points [6] = '{2000, 2250, 2500, 2750, 3000, 7500};
+    longint target;
+    longint started;
+    set_traffic(GAP_NONE, 0, 100, 100);
+    tap_reset();
+    foreach (points[point]) begin
+      for (int step = 0; step < 7; step++) begin
+        case_load("dense");
+        arm_case(4);
+        wait (case_running);
+        wait (first_in_edge >= 0);
+
+        // the start scan is held to a set clk edge, after the instruction scan ahead of it
+        target = first_in_edge + points[point] + step;
+        while (edge_count < target - 60) @(posedge clk);
+        if (case_done) report("case dense was not in mid-traffic at the BIST start");
+        start_bist(POLL_NONE, 1'b0, target);
+        started = bist_start_edge - first_in_edge;
+        $display("BIST started %0d cycles after the first input transfer of case dense", started);
+        if (started < 2000 || started > 8000)
+          report($sformatf("BIST started %0d cycles into case dense, outside 2,000 to 8,000", started));
+        cut_case();
+
+        if (step == 6) wait_bist_done(1'b1);
+        set_bist_start(1'b0);
+        wait_bist_done(1'b0);
+      end
+      set_traffic(GAP_NONE, 0, 100, 100);
+      run_case("reset");
+    end
+  endtask
+
+  // A capture that shows done must show the run's fail flags, so after a failing run every BIST_STAT scan reads
+  // either the run's whole status or nothing.
+  function automatic void check_status_whole(logic [15:0] status, string when);
+    if (status !== {expected_fail, 1'b1} && status !== 16'h0000)
+      report($sformatf("BIST_STAT reads %h %s, where only %h or 0000 may be read", status, when,
+                       {expected_fail, 1'b1}));
+  endfunction
+
+  task automatic poll_status_whole(input int scans, input string when);
+    logic [31:0] captured;
+    for (int scan = 0; scan < scans; scan++) begin
+      tap_dr(16, '0, captured);
+      check_status_whole(captured[15:0], when);
+    end
+  endtask
+
+  task automatic poll_until_low(input string when);
+    logic [31:0] captured;
+    captured = 32'h1;
+    for (int poll = 0; poll < BIST_POLLS && captured[0] !== 1'b0; poll++) begin
+      tap_dr(16, '0, captured);
+      check_status_whole(captured[15:0], when);
+    end
+    if (captured[0] !== 1'b0) fail_now($sformatf("BIST done stayed high %s", when));
+  endtask
+
+  // rst_n falls at once, off the clk grid, and drive_cycle releases it on the fifth falling edge after
+  function automatic void assert_clk_reset();
+    ports_closed = 1'b0;
+    probe_valid = 1'b0;
+    ready_seen = 1'b0;
+    rst_n = 1'b0;
+    reset_left = 4;
+  endfunction
+
+  // A BIST_STAT scan with one reset asserted offset_ns after the tck edge that enters Select-DR-Scan. Capture-DR
+  // follows one tck period later and captures on the edge after it, so offsets below two periods fall inside.
+  task automatic status_scan_with_reset(input bit tap_pin, input real offset_ns, output logic [15:0] status,
+                                        output real before_capture_ns);
+    logic [31:0] captured;
+    real         reset_ns;
+    reset_ns = 0.0;
+    fork
+      tap_dr(16, '0, captured);
+      begin
+        @(tap_data_select);
+        #(offset_ns);
+        reset_ns = $realtime;
+        if (tap_pin) begin
+          trst_n = 1'b0;
+          repeat (2) @(negedge tck);
+          trst_n = 1'b1;
+        end else begin
+          assert_clk_reset();
+        end
+      end
+    join
+    status = captured[15:0];
+    before_capture_ns = tap_capture_ns - reset_ns;
+    if (before_capture_ns <= 0.0)
+      report($sformatf("reset at %0.1f ns fell after the capture edge at %0.1f ns", reset_ns, tap_capture_ns));
+  endtask
+
+  // a start from idle waits out the linker's initialisation of the parent table after rst_n
+  task automatic bist_to_done();
+    while (edges_since_reset < 1000) @(posedge clk);
+    start_bist(POLL_NONE);
+    wait_bist_done(1'b1);
+  endtask
+
+  task automatic test_bist_reset_status();
+    logic [15:0] status;
+    real         offset_ns;
+    real         before_capture_ns;
+
+    expect_memory_faults("bist_reset_status");
+    if (expected_fail == '0) fail_now("test bist_reset_status needs a fault in +memory_fault");
+    set_traffic(GAP_NONE, 0, 100, 100);
+    tap_reset();
+    check_idcode();
+
+    // rst_n alone across the window, one run each, then the start level cleared
+    for (int step = 0; step < 8; step++) begin
+      offset_ns = 4.0 + 10.0 * step;
+      bist_to_done();
+      status_scan_with_reset(1'b0, offset_ns, status, before_capture_ns);
+      $display("rst_n %0.1f ns after Select-DR-Scan, %0.1f ns before the capture edge: BIST_STAT %h", offset_ns,
+               before_capture_ns, status);
+      check_status_whole(status, $sformatf("with rst_n asserted %0.1f ns after Select-DR-Scan", offset_ns));
+      poll_status_whole(4, "after rst_n");
+      set_bist_start(1'b0);
+      select_instruction(IR_BIST_STAT);
+      poll_until_low("after rst_n and the start level's fall");
+      pulse_reset();
+    end
+
+    // trst_n alone in the same window breaks that scan, so only the scans after it are judged
+    for (int step = 0; step < 3; step++) begin
+      offset_ns = 4.0 + 35.0 * step;
+      bist_to_done();
+      status_scan_with_reset(1'b1, offset_ns, status, before_capture_ns);
+      $display("trst_n %0.1f ns after Select-DR-Scan, %0.1f ns before the capture edge", offset_ns,
+               before_capture_ns);
+      tap_return();
+      select_instruction(IR_BIST_STAT);
+      poll_until_low($sformatf("after trst_n asserted %0.1f ns after Select-DR-Scan", offset_ns));
+      poll_status_whole(4, "after trst_n");
+      pulse_reset();
+    end
+
+    // start level falling
+    bist_to_done();
+    set_bist_start(1'b0);
+    select_instruction(IR_BIST_STAT);
+    poll_until_low("after the start level fell");
+    poll_status_whole(4, "after the start level fell");
+    pulse_reset();
+
+    // the block works again once the faults are gone
+    memory_faults_on = 1'b0;
+    run_case("reset");
+  endtask
+
   initial begin
     string test;
     int    seed;
@@ -1395,6 +1600,9 @@ module noddy_clu_tb;
       "malformed": test_malformed();
       "sparse": test_sparse();
       "wall": test_wall();
+      "frame_4096": test_frame_4096();
+      "bist_busy": test_bist_busy();
+      "bist_reset_status": test_bist_reset_status();
       default: fail_now($sformatf("unknown test '%s'", test));
     endcase
 

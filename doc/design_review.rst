@@ -11,7 +11,8 @@ run, done and fail, the functional state after a run, X after reset and the poin
 them sound, by working the cycles through rather than by a run. Findings 34 to 38 come from the review of the release
 1.1 decisions (the chip's strap pair and its taps, TopMetal2 fill outside the strap pair's corridor, and the capture
 mode), given the requirements and the plan. Finding 39 comes from release 1.1's own run records (runs repeat-2 and
-repeat-3), and finding 40 from release-4's own clock report (run skew-1), not from a review.
+repeat-3), and finding 40 from release-4's own clock report (run skew-1), not from a review. Findings 41 to 43 are
+failing cases on the frozen RTL, each shown on input that the documents allow.
 
 The last column names the testbench run (``+test=NAME``), the flow run or the sign-off check that covers the finding.
 Runs that belong to a later stage of the project are marked as not yet run.
@@ -320,3 +321,31 @@ Runs that belong to a later stage of the project are marked as not yet run.
        routing fell from 0.639 to 0.387 ns (commit 14757cf).
      - run skew-1 (through detailed routing); the own clock report of release 1.2's run A on the final layout, not
        yet run
+   * - 41
+     - After a failing BIST run, ``rst_n`` alone asserted between the ``tck`` edge into Select-DR-Scan and the
+       Capture-DR edge of a ``BIST_STAT`` scan gives 0x0001, done with no fail flag. ``rst_n`` cleared the flags and
+       done at once in ``clk``, while the test access port's synchronized done stayed high two more ``tck`` edges.
+     - High
+     - The fail flags have no reset. Only a start clears them, and a start needs the level seen low, which clears
+       done and its synchronized copy first. ``rst_n``, ``trst_n`` and a falling level clear done and keep the
+       flags, so a capture that shows done shows its run's flags (commit 116e186).
+     - ``bist_reset_status`` (``rst_n`` and ``trst_n`` at several offsets in the capture window, and a falling
+       level, each capture either the run's full status or 0); crossings
+   * - 42
+     - A frame of exactly 4,096 columns stops on the linker's bookkeeping assertion after its last slot. The mask read
+       position is 18 bits and wraps to 0 after slot 262,143, while the written count is 19 bits and reaches
+       262,144; the assertion compared them at 19 bits. The points and records were right.
+     - Medium
+     - The assertion compares the read position and the written count at 18 bits. The linker's and its window's
+       other slot counts and positions compare at 19 bits, which hold 262,144 (commit 116e186).
+     - ``frame_4096`` (one frame of 4,096 columns at full rate, points, close and end records against the model)
+   * - 43
+     - A BIST start while the linker holds slots stops on the linker's assertion that a find never reads a free
+       parent entry. The port hold reaches the parser and the formatter only, so the linker goes on linking and
+       reads the BIST's data through the macros' multiplexers.
+     - Medium
+     - The linker's assertions, and those of its parent table and window, stand down from a BIST start until
+       ``rst_n``, while the macros hold test patterns and the linker's state follows them. No other unit has
+       assertions (commit 116e186).
+     - ``bist_busy`` (BIST starts 2,000 to 8,000 cycles into a dense scene with assertions on, then the documented
+       sequence and a frame against the model)

@@ -88,6 +88,7 @@ module clu_linker_tb;
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
+    .port_hold         (1'b0),
     .count_valid       (count_valid),
     .count_ready       (count_ready),
     .count_column      (count_column),

@@ -96,3 +96,4 @@ repeat-3,each stage run in two environments on release-3's databases (make repea
 release-4,make signoff from an empty folder in a clean clone of fe2cb56 (run A of release 1.2; no mirroring pass),0.021,0,0.052,0,0,1045800,,SIGNOFF PASS 29 passed but own check clock report at slow FAILED (skew 0.681 ns over 0.6); ECO left -2.322 ns; electrical 110 then 22 then 2 then 0 drivers to +0.021 ns; 3 h 47 min from empty; run B and --release not run
 skew-1,clock skew traced on release-4 flow and the slot taps of 14757cf (trace through detailed routing),,,,0,0,,,base (fe2cb56 flow) extracted skew at slow after detailed routing 0.639 ns (estimate at the tree 0.297; bank 8 clock pin +0.379 ns over estimate); slot taps 0.387 ns at slow and 0.252 at fast; setup after the second global route repair -0.265 against -0.560 ns; later stages not run
 repeat-4,route-detail and route-antenna repeated in a second environment (make repeat-check AGAINST_SOURCE=1) on the slot-tap chain of skew-1,,,,,,,,14757cf flow: 5_2_route 149d5bf99208 and 5_3_antenna e3f54213c6f3 equal in both environments; eco and electrical not checked
+repair-1,testbench runs for three faults of the frozen RTL (make bench),,,,,,,,bist_reset_status bist_busy frame_4096 fail on the RTL of 96c3dc5 and pass on 116e186; 19 of 19 runs pass on 116e186

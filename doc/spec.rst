@@ -295,8 +295,11 @@ freeze an RTL change needs a reason from a report, a review or a failing test. C
 fc28640 for two structural misses of the first layout to go through sign-off (run signoff-3): the point word's select
 chained from bank channel to bank channel (functional setup -2.706 ns), and the BIST select and command shared by all
 15 macros (BIST setup -50.8 ns on nets of up to 205 pins). The changes, the point word zeroed in its pair's channel and
-the BIST command copies, were reviewed before they were written (design review, findings 24 to 33). The outline stays
-as frozen, and the flow takes it as a fixed size of 4,759 sites by 403 rows.
+the BIST command copies, were reviewed before they were written (design review, findings 24 to 33). Commit 116e186
+changes the frozen RTL for three failing bench runs (design review, findings 41 to 43): the BIST fail flags lose
+their reset, and the linker's assertions compare at one width and stand down while the BIST owns the macros. Only
+the first change reaches the netlist. The outline stays as frozen, and the flow takes it as a fixed size of 4,759
+sites by 403 rows.
 
 The macros are placed from the data flow. Points enter on the west edge, cross the bank array to the window and
 lanes, reach the linker and flag memories in the east, and leave on the south edge.

@@ -1,4 +1,5 @@
 source flow/lib.tcl
+source flow/route_incremental.tcl
 set_thread_count $::env(FLOW_THREADS)
 set ::clock_tree_built 1
 set step $::env(ECO_STEP)
@@ -218,11 +219,13 @@ switch $step {
       }
       incr touched
     }
-    global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+    set fresh [end_incremental_route $::env(ECO_OUT)]
     puts "FLOW 5_4_eco round $round $mode repaired: cells added [expr {[placed_cells $block] - $cells_before}],\
       nets rerouted $touched of which new $added"
-    mode_figures $mode "5_4_eco round $round estimated"
-    write_db $::env(ECO_OUT)
+    if {!$fresh} {
+      mode_figures $mode "5_4_eco round $round estimated"
+      write_db $::env(ECO_OUT)
+    }
   }
 
   route {

@@ -8,6 +8,7 @@
 # slew and 57 capacitance misses; the drivers were buffers and gates of the smallest size under routed wires. Here the
 # extracted figures choose the size.
 source flow/lib.tcl
+source flow/route_incremental.tcl
 set_thread_count $::env(FLOW_THREADS)
 set ::clock_tree_built 1
 set step $::env(ELEC_STEP)
@@ -381,12 +382,14 @@ switch $step {
         incr destroyed
       }
     }
-    global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+    set fresh [end_incremental_route $::env(ELEC_OUT)]
     puts "FLOW electrical applied: [dict size $needs] drivers, $resized resized, $buffered buffered, [llength $left] left,\
       $destroyed nets to route again"
     foreach entry $left {
       puts "FLOW electrical left: $entry"
     }
-    write_db $::env(ELEC_OUT)
+    if {!$fresh} {
+      write_db $::env(ELEC_OUT)
+    }
   }
 }

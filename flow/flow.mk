@@ -99,7 +99,7 @@ route-antenna: route-detail
 # timing on extracted parasitics in every mode, with hold, setup and electrical repair and an incremental route
 # while anything is left; router violations or new antenna nets stop the flow here after 5_4_eco.odb is written
 eco: route-antenna
-	@$(STAGE) eco $(RESULTS)/5_4_eco.odb -after route-antenna -files $(ROADS) flow/eco.tcl flow/eco_session.tcl flow/decap.tcl \
+	@$(STAGE) eco $(RESULTS)/5_4_eco.odb -after route-antenna -files $(ROADS) flow/eco.tcl flow/eco_session.tcl flow/route_incremental.tcl flow/route_fresh.tcl flow/decap.tcl \
 	  -vars ECO_ROUNDS ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- tclsh flow/eco.tcl
 
 # slew and capacitance misses on extracted parasitics in every mode, each driver resized or buffered by its
@@ -108,7 +108,7 @@ eco: route-antenna
 # setup -1.967 to +0.108 ns at slow, slew misses 23 to 0, capacitance 32 to 3, hold met), then chained before finish
 electrical: eco
 	@$(STAGE) electrical $(RESULTS)/5_5_electrical.odb -after eco -files $(ROADS) flow/electrical.tcl flow/electrical_session.tcl \
-	  flow/eco_session.tcl flow/decap.tcl \
+	  flow/eco_session.tcl flow/route_incremental.tcl flow/route_fresh.tcl flow/decap.tcl \
 	  -vars ELEC_NEAR ELEC_ROUNDS ELEC_SETUP_DELAY ECO_LISTED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_ITERATIONS DRT_ITERATIONS DRT_THREADS ANTENNA_LATE_ROUNDS $(KIT_VARS) -- tclsh flow/electrical.tcl
 
 finish: electrical

@@ -451,18 +451,18 @@ new cells legally, routes their nets again and extracts once more, for two round
 globally by an incremental global route. Where FastRoute stops there on GRT-0183 (a heap underflow in its 3D maze
 router, a fault of the tool, met on a shift-mode fanout net in run release-5), the database written just before goes
 to a new session, whose global route takes the unrouted nets alone, since the others keep their detailed wiring. The
-electrical stage does the same. Its repair judges each net on a wire estimate, which after detailed routing lies 2.2
-to 6.7 times under the extraction on the nets of the smallest gates (run closing-2). The electrical stage therefore
-sizes or buffers each driver by its extracted figures: every driver whose load or slew is over 0.9 of its limit,
-every memory input over 0.9 of its slew limit, and every driver on a failing setup path at the slow corner whose slew
-exceeds 1 ns. The share of 0.9 covers the few percent by which the reroute moves a load. A size is taken only when
-its limit holds the load with a quarter to spare, else a buffer goes at the driver. Every other gate on a failing
-setup path at slow whose delay exceeds 0.25 ns, a flop's or a memory's output aside, is resized one step up and never
-buffered (run release-1 left the mask memory's read into the linker at -0.047 ns through buffers of 0.28 ns on routed
-wire, each well under its slew limit). The stage repeats, for at most three rounds of changes, while its search lists
-a driver. In the release run release-3 it changed 96 drivers, then 15, then 1, then found none, and took setup at
-slow from -1.742 ns after the ECO stage to +0.122 ns, which is the block's whole setup margin at slow (1.4% of the
-period).
+electrical stage does the same. The ECO stage's repair judges each net on a wire estimate, which after detailed
+routing lies 2.2 to 6.7 times under the extraction on the nets of the smallest gates (run closing-2). The electrical
+stage therefore sizes or buffers each driver by its extracted figures: every driver whose load or slew is over 0.9 of
+its limit, every memory input over 0.9 of its slew limit, and every driver on a failing setup path at the slow corner
+whose slew exceeds 1 ns. The share of 0.9 covers the few percent by which the reroute moves a load. A size is taken
+only when its limit holds the load with a quarter to spare, else a buffer goes at the driver. Every other gate on a
+failing setup path at slow whose delay exceeds 0.25 ns, a flop's or a memory's output aside, is resized one step up
+and never buffered (run release-1 left the mask memory's read into the linker at -0.047 ns through buffers of 0.28 ns
+on routed wire, each well under its slew limit). The stage repeats, for at most three rounds of changes, while its
+search lists a driver. In the release run release-3 it changed 96 drivers, then 15, then 1, then found none, and took
+setup at slow from -1.742 ns after the ECO stage to +0.122 ns, which is the block's whole setup margin at slow (1.4%
+of the period).
 
 Fill covers Metal1 to TopMetal2. On TopMetal2, which is the chip's, the block draws floating filler alone: the kit's
 5 x 10 um filler pattern at 3 um space on the filler datatype, over the macros too, at least 3 um inside the outline

@@ -61,16 +61,18 @@ if [ -z "$(declared tb/clu_memory_watch.sv)" ] || [ -n "$missing" ]; then
 fi
 
 # Icarus lacks num() on arrays and case on strings, so the bench is compiled from a copy with these two rewritten
-# and nothing else; a bench that changes elsewhere in these places stops the run.
+# and nothing else; a bench that changes elsewhere in these places stops the run. The 19 lines: the two size()
+# calls, the case's first and last lines, its 14 runs (bist_busy, bist_reset_status and frame_4096 among them)
+# and its default.
 sed 's/memory_march_ns\.num()/memory_march_ns.size()/g' tb/noddy_clu_tb.sv | awk '
   /^    case \(test\)$/ { print "    begin"; inside = 1; next }
-  inside && /^      "[a-z_]+": / { sub(/^      "/, "      if (test == \""); sub(/": /, "\") "); print $0 " else"; next }
+  inside && /^      "[a-z0-9_]+": / { sub(/^      "/, "      if (test == \""); sub(/": /, "\") "); print $0 " else"; next }
   inside && /^      default: / { sub(/default: /, ""); print; next }
   inside && /^    endcase$/ { print "    end"; inside = 0; next }
   { print }' > "$work/noddy_clu_tb.sv"
 rewritten=$(diff tb/noddy_clu_tb.sv "$work/noddy_clu_tb.sv" | grep -c '^>')
-if [ "$rewritten" -ne 16 ] || [ "$(wc -l < tb/noddy_clu_tb.sv)" -ne "$(wc -l < "$work/noddy_clu_tb.sv")" ]; then
-  echo "BIST FAIL $rewritten lines of the bench rewritten for Icarus, 16 expected"
+if [ "$rewritten" -ne 19 ] || [ "$(wc -l < tb/noddy_clu_tb.sv)" -ne "$(wc -l < "$work/noddy_clu_tb.sv")" ]; then
+  echo "BIST FAIL $rewritten lines of the bench rewritten for Icarus, 19 expected"
   exit 1
 fi
 

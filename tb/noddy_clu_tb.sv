@@ -108,6 +108,7 @@ module noddy_clu_tb;
   bit     tck_align = 1'b0;
   longint tck_align_edge = 0;
   bit     tck_align_late = 1'b0;
+  longint edge_count = 0;
 
   initial begin
     void'($value$plusargs("tck_phase_ns=%f", tck_phase_ns));
@@ -147,8 +148,7 @@ module noddy_clu_tb;
   int          rec_count = 0;
   int          rb_count = 0;
 
-  // run state
-  longint edge_count = 0;
+  // run state (edge_count is declared ahead of the tck generator, which reads it)
   longint watchdog_limit = 0;
   int     edges_since_reset = 1 << 20;
   int     error_count = 0;

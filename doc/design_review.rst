@@ -319,8 +319,9 @@ Runs that belong to a later stage of the project are marked as not yet run.
      - Every sink inside the array's width hangs on a tap of its own slot at the array's nearer end, and each macro's
        clock pin on a tree net of the slot it faces. On the same placement the extracted skew at slow after detailed
        routing fell from 0.639 to 0.387 ns (commit 14757cf).
-     - run skew-1 (through detailed routing); the own clock report of release 1.2's run A on the final layout, not
-       yet run
+     - run skew-1 (through detailed routing); the own clock report on run release-5's final layout: skew 0.515 ns
+       at slow, 0.321 ns at fast, the bank macros' clock pins at 2.365 to 2.569 ns (one gate copy across bank 9
+       stays late, README)
    * - 41
      - After a failing BIST run, ``rst_n`` alone asserted between the ``tck`` edge into Select-DR-Scan and the
        Capture-DR edge of a ``BIST_STAT`` scan gives 0x0001, done with no fail flag. ``rst_n`` cleared the flags and

@@ -97,3 +97,6 @@ release-4,make signoff from an empty folder in a clean clone of fe2cb56 (run A o
 skew-1,clock skew traced on release-4 flow and the slot taps of 14757cf (trace through detailed routing),,,,0,0,,,base (fe2cb56 flow) extracted skew at slow after detailed routing 0.639 ns (estimate at the tree 0.297; bank 8 clock pin +0.379 ns over estimate); slot taps 0.387 ns at slow and 0.252 at fast; setup after the second global route repair -0.265 against -0.560 ns; later stages not run
 repeat-4,route-detail and route-antenna repeated in a second environment (make repeat-check AGAINST_SOURCE=1) on the slot-tap chain of skew-1,,,,,,,,14757cf flow: 5_2_route 149d5bf99208 and 5_3_antenna e3f54213c6f3 equal in both environments; eco and electrical not checked
 repair-1,testbench runs for three faults of the frozen RTL (make bench),,,,,,,,bist_reset_status bist_busy frame_4096 fail on the RTL of 96c3dc5 and pass on 116e186; 19 of 19 runs pass on 116e186
+release-5,make signoff from an empty folder in a clean clone of 92260b9 (RTL of 116e186; flow of 493870a),0.048,0,0.044,0,0,1051980,,SIGNOFF PASS 29 passed and every own check passes (skew 0.515 ns slow 0.321 fast); ECO left -1.236 ns and took the GRT-0183 fallback in round 1; electrical 111 then 9 then 0 drivers to +0.048 ns; 3 h 44 min from empty to the GDS; an earlier try at 116e186 stopped on GRT-0183 and was lost with its machine in the electrical stage
+bist-final-7,memory BIST with the PDK's macro models on the final netlist,,,,,,,,release-5 netlist with the script and bench of 04de576: all 15 flags clear; faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 1233 s; before 04de576 it stopped on its own guard (18 lines rewritten for Icarus where 16 expected) and then on compiling
+handoff-8,hand-off views,,,,,,,,release-5 final database: 12 of 15 views read back; the three Liberty models FAIL (no arc from clk to scan_out[5]: chain 5 ends on u_bist_pair0.select_q which the functional constraints hold at 0 by case analysis; the check counts only ports under case analysis as held); handoff-selftest not run

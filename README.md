@@ -6,34 +6,49 @@ core points are joined by union-find four columns behind the counting pass, and 
 cluster label. Cluster records and configuration read-back leave on a 32-bit stream. The block is one flat level,
 `noddy_clu`, on IHP SG13G2 at 115 MHz, with 15 SRAM macros and four distance lanes.
 
-![floorplan of run release-3](runs/floorplan-release-3.png)
+![floorplan of run release-5](runs/floorplan-release-5.png)
 
-The picture is the floorplan of the release run release-3's final database, with the supply grid hidden: the ten
-line-buffer banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the channels between
-them, the flag memories F0 to F2 on the east edge below the clock corner, the mask memory M0 and the parent table P0
-on the south edge, and the standard cells coloured by unit. Earlier layouts' pictures are in `runs/`.
+The picture is the floorplan of run release-5's final database, with the supply grid hidden: the ten line-buffer
+banks B0 to B9 as five facing pairs on the west, with their own cells fenced into the channels between them, the flag
+memories F0 to F2 on the east edge below the clock corner, the mask memory M0 and the parent table P0 on the south
+edge, and the standard cells coloured by unit. Earlier layouts' pictures are in `runs/`.
 
-## Release 1.2 (open, not signed off)
+## The layout in force: release-5 (RTL of 116e186)
 
-Release 1.2 is to give one layout from the committed files in any environment. Since fe2cb56 no stage runs the
-mirroring pass and the GDS carries no clock time (runs/repeat-3.rst). Its run A, release-4 (`make signoff` from an
-empty folder in a clean clone of fe2cb56, alone on the machine), ended in SIGNOFF PASS (29 passed; setup +0.021 ns
-at slow, hold +0.052 ns at fast), but the own clock report at slow failed: skew 0.681 ns against the
-specification's 0.6 ns (runs/release-4.rst). Release 1.2 is therefore not signed off and not tagged; run B, the
-release bars, the hand-off views and the BIST run on its layout were not run. The release in force stays 1.1 below;
-its layout (release-3) is the one that a rebuild elsewhere may not give back.
+Release-5 is the layout of the mended RTL (commit 116e186, design review findings 41 to 43), made from synthesis on
+by the flow of commit 493870a: `make signoff` in a clean clone of commit 92260b9 (whose commits after 493870a change
+documents only) with build/ linked to an empty folder, from 12:43 to 17:30 on 2026-12-25 (runs/release-5.rst): 3 h 44 min to the filled GDS, then the
+sign-off and the own checks.
 
-The skew's cause was traced in run skew-1 (runs/skew-1.rst): tree nets that crossed the bank array, estimated
-straight over the banks and routed round the array's end. Since 14757cf every sink inside the array's width hangs on
-a tap of its own slot and each macro's clock pin on a net of the slot it faces; on release-4's placement the skew at
-slow after detailed routing is 0.387 ns against 0.639 ns. The layout changes from the tree stage on, so run A has to
-be made again from empty at a commit with this flow; no final layout of it exists yet. On the machine of run skew-1
-the stages took about 2.4 times release-4's times (detailed routing 3,284 s against 1,339 s), which would put a
-from-empty `make signoff` near 9 hours, beyond one session, so run A waits for a machine of release-4's speed.
+Verdict: **signed off by `make signoff`.** The whole sign-off run ends in SIGNOFF PASS (29 checks passed, 5 not
+applicable: frozen, rebuilt, levels, faults, record), every own check passes on the same layout, and `make
+bist-final` passes on its final netlist (run bist-final-7, with the script and bench of commit 04de576, which change no
+design file). signoff/pending is empty. Open on this layout: the hand-off views' check fails on the three Liberty
+models (run handoff-8, under Status), so the hand-off views of release-5 are not released; the release bars were not
+run.
+
+It changes from release 1.1's layout (release-3) as follows:
+
+- RTL (commit 116e186, after the closure freeze, for three failing bench runs; specification, section on the
+  freeze): the memory BIST's fail flags have no reset, so a `BIST_STAT` capture that shows done always shows its
+  run's flags (finding 41); the linker's bookkeeping check compares the mask read position at 18 bits, so a frame of
+  exactly 4,096 columns runs (finding 42); the linker's checks stand down from a BIST start until `rst_n` (finding
+  43). Only the first reaches the netlist (15 flops lose their reset). `make bench` has 19 runs, the three new ones
+  among them, and each fails on the RTL before the mend (runs/repair-1.rst).
+- Flow: no stage runs the mirroring pass, and the GDS carries no clock time (fe2cb56, runs/repeat-3.rst); every sink
+  inside the bank array's width hangs on a clock tap of its own slot, and each macro's clock pin on a tree net of the
+  slot that it faces (14757cf, runs/skew-1.rst, design review finding 40); where the incremental global route after
+  an ECO or electrical repair stops on GRT-0183, a fault of the router's maze stage, the unrouted nets are routed
+  afresh in a new session from the database written just before (493870a).
+
+Release-5 is not a tagged release. The release 1.2 steps that were planned for it (a second run in another
+environment compared stage by stage, `signoff run --release`, a tag) were deferred and were not run; release-5's
+own record is in runs/signoff.csv.
 
 ## Release 1.1
 
-Version 1.1, tagged `v1.1`. Its figures come from the release run release-3: `make signoff` in a clean clone of
+Version 1.1, tagged `v1.1`, kept as history: its RTL (the closure freeze, fc28640) has the three faults of design
+review findings 41 to 43, mended in 116e186, and its layout is no longer the one in force. Its figures come from the release run release-3: `make signoff` in a clean clone of
 commit 7f053f3 with build/ linked to an empty folder, brought during its ECO stage to commit 5297649, which adds one
 crossing entry to the sign-off configuration and nothing that a flow stage reads (runs/release-3.rst); then
 `signoff run signoff/noddy_clu.toml --release` in the same clone at commit a5a1c93, which adds only that run's
@@ -60,86 +75,100 @@ design review, findings 34 to 38):
 
 ## Where the figures come from
 
-The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689); release 1.1 changes no RTL.
-Figures marked release-3 are the release run above, whose build folder started empty at 02:11 on 2026-12-24 and ran
-in one go; every stage and the sign-off are its own. A run of `make signoff` from an empty folder takes about 3 h 20
-min on an idle machine of this kind for release 1.0's flow (idle-1) and took 4 h 15 min for release 1.1's, whose ECO
-and electrical stages time four modes (runs/repeat-2.rst gives the stage times, and why release 1.0's record of about
-7 hours held only for a machine shared with other runs). The testbench, the model and the cases are unchanged since
-commit 1c64c49. Every run is listed in `runs/runs.csv` with its record in `runs/`.
+The RTL is frozen at commit fc28640 (the closure freeze; the first freeze was 5a47689), changed after it only by
+commit 116e186 for three failing bench runs (specification, section on the freeze; design review, findings 41 to
+43). Figures marked release-5 come from the run above, whose build folder started empty at 12:43 on 2026-12-25 and
+ran in one go at commit 92260b9; every stage and the sign-off are its own. The testbench and cases are commit
+04de576's (19 runs in `make bench`; the sign-off's twelve unchanged since commit 1c64c49). Every run is listed in
+`runs/runs.csv` with its record in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, dense scene (`cycles_per_kpoint`) | 11,000 or less | 7,477 | release-3 (bench `test=workload`) |
+| Throughput, dense scene (`cycles_per_kpoint`) | 11,000 or less | 7,477 | release-5 (bench `test=workload`) |
 | Linker budget, dense scene | 8,000 or less | 7,477 (the block's pace) | bench `test=workload` |
-| Logic cells, buffers and ties aside (requirements' estimate 32,000) | LANES nearest 32,000 | 40,066 at LANES 4, the fewest that meet the throughput (38,854 at the first freeze); the sign-off's size check counts 40,102 on the same synthesized netlist by its own rule | synthesis of fc28640; release-3 |
-| Die area | 3,562,000 to 3,563,500 um2 | 2,304.48 x 1,546.02 um, 3,562,772 um2 | release-3 (goals) |
-| Utilization | 52% at the start | 52.5% after scan, 54.6% placed, 57.8% after the tree, 58.1% final | release-3 (stage summaries) |
-| Placed setup, slow corner, ideal clock | within 5% of the period (-0.435 ns) | -0.435 ns at three digits, so the margin to the bound is not resolved | release-3 (detailed placement) |
-| Global route, overflow; setup / hold after repair | none | 0 gcells; -0.116 ns / +0.030 ns (the ECO and electrical stages close setup on the routed layout) | release-3 (global route) |
-| Detailed route | no violation | 0 violations; 286 antenna nets, 0 after three antenna rounds | release-3 (detailed route, antenna stage) |
-| ECO stage, slow corner | no violation | two rounds and a measurement: setup func -1.764, -1.630, -1.742 ns; hold met in every mode and corner | release-3 |
-| Electrical ECO stage | no violation | three rounds: 96, 15, then 1 driver, and none left; router 0 violations, 0 antenna nets; setup func -1.742 to +0.122 ns at slow | release-3 |
-| Setup, every mode, extracted, slow / typical / fast | no violation | func and BIST +0.122, +1.759, +2.474 ns; shift and capture +5.477, +4.848, +4.498 ns (output `tdo`; capture's worst register path, `scan_en` to a clock gate's test enable, +14.065 ns at slow) | release-3 |
-| Hold, every mode, slow / typical / fast | no violation | func and BIST +0.215, +0.104, +0.049 ns; shift and capture +0.174, +0.104, +0.049 ns | release-3 |
-| Output setup, functional | no violation | +1.294, +2.253, +2.791 ns | release-3 |
-| Clock slew at typical | 150 ps | 105.4 ps | release-3 |
-| Slew / capacitance / fanout | no miss | none, 37 of 37 items in every mode and corner | release-3 |
-| Static IR drop at 1.25 times the dense-scene power | 2% (1.6% at that power) | VDD 0.35% (4.18 mV), VSS 0.23% (2.79 mV) at 49.41 mW, fed at the ten taps of the strap pair | release-3 |
-| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.265 to 2.812 ns, skew 0.548 ns; fast 0.975 to 1.320 ns, skew 0.346 ns | release-3 own checks |
-| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.76%, farthest cell 136.9 um, worst spread 35.3 um | release-3 own checks |
-| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; feed points on their own nets' straps and equal to the sign-off's; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | release-3 own checks |
-| Density fill, every layer | the kit's global bounds | Activ 40.48%, GatPoly 24.31%, Metal1 42.15%, Metal2 39.05%, Metal3 40.57%, Metal4 51.57%, Metal5 56.13%, TopMetal1 51.60%, TopMetal2 46.32% (filler alone); drc passes the kit's density rules | release-3 own checks (`scripts/density.py`), release-3 drc |
-| LVS, routing, antenna | pass | 0 opens, 0 shorts, GDS and database alike; 0 of 61,259 signal nets open, 0 violations; 0 antenna nets | release-3 |
-| Gate-level simulation | every run on the synthesized and final netlists | 24 of 24 | release-3 |
-| Coverage of lines / branches | 90% / 90% | 99.75% / 99.05% | release-3 |
-| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 18 of 20 (90%) | release-3 |
-| Memory BIST on the final netlist, PDK's macro models | all 15 pass, planted faults flagged by their macro | all 15 flags clear; faults in u_bank6, u_flag1, u_flag2, u_mask, u_parent flagged by their own macros | bist-final-6 |
-| Hand-off views | each read back by its tool, each check failing on a damaged view | 15 of 15 read back (the capture SDC among them), the port model's arc within 1.0% of the full path at each corner; 20 of 20 damaged views caught, TopMetal2 filler in the corridor and at the edge, a drawn TopMetal2 square and a TopMetal2 obstruction among them | handoff-7 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 passed, 5 not applicable (frozen, rebuilt, levels, faults, record) | release-3 |
-| Release bars, `signoff run --release` | nothing open | SIGNOFF PASS: 30 passed, record 17 of 17 within its bounds, 4 not applicable (the kit's extra drc rules are not run under `--release` for over 10,000 cells; the plain run ran them) | release-signoff-3 |
+| Logic cells, buffers and ties aside (requirements' estimate 32,000) | LANES nearest 32,000 | 40,084 by the sign-off's size rule at LANES 4, the fewest that meet the throughput (40,102 before the mend of 116e186; 38,854 at the first freeze by the project's count) | release-5 (size) |
+| Die area | 3,562,000 to 3,563,500 um2 | 2,304.48 x 1,546.02 um, 3,562,772 um2 | release-5 (goals) |
+| Utilization | 52% at the start | 54.7% placed, 58.0% after the tree, 58.2% after global routing | release-5 (stage summaries) |
+| Placed setup, slow corner, ideal clock | within 5% of the period (-0.435 ns) | -0.005 ns (hold -0.292 ns with an ideal clock) | release-5 (detailed placement) |
+| Global route, overflow; setup / hold after repair | none | 0 gcells; 0.000 ns / +0.051 ns | release-5 (second global route) |
+| Detailed route | no violation | 0 violations; 250 antenna nets, 0 after three antenna rounds | release-5 (detailed route, antenna stage) |
+| ECO stage, slow corner | no violation | two rounds and a measurement: setup func -1.819, -1.085, -1.236 ns; hold met in every mode and corner; GRT-0183 in round 1, fresh global route of the unrouted nets | release-5 |
+| Electrical ECO stage | no violation | three rounds: 111, 9, then 0 drivers; router 0 violations, 0 antenna nets; setup func -1.236 to +0.048 ns at slow | release-5 |
+| Setup, every mode, extracted, slow / typical / fast | no violation | func and BIST +0.048, +1.626, +2.402 ns (slow: `u_mask.u_macro/B_DOUT[15]` to the linker); shift and capture +5.484, +4.860, +4.515 ns (output `tdo`) | release-5 |
+| Hold, every mode, slow / typical / fast | no violation | func +0.214, +0.121, +0.055 ns; BIST +0.214, +0.121, +0.052 ns; shift and capture +0.197, +0.116, +0.044 ns | release-5 |
+| Output setup, functional | no violation | +1.300, +2.225, +2.740 ns | release-5 |
+| Clock slew at typical | 150 ps | 120.4 ps | release-5 |
+| Slew / capacitance / fanout | no miss | none, 37 of 37 items in every mode and corner | release-5 |
+| Static IR drop at 1.25 times the dense-scene power | 2% (1.6% at that power) | VDD 0.252% (3.02 mV), VSS 0.229% (2.75 mV) at 50.00 mW, fed at the ten taps of the strap pair | release-5 |
+| Insertion delay / skew | 3.0 ns / 0.6 ns (aim 2.8 / 0.5) | slow 2.349 to 2.864 ns, skew 0.515 ns; fast 1.042 to 1.363 ns, skew 0.321 ns | release-5 own checks |
+| Spare cells | a group within 150 um of each logic cell, groups within 50 um of their centre, 1.5% of cell area | 1.71%, farthest cell 136.4 um, worst spread 35.8 um | release-5 own checks |
+| Decap, floorplan and scan checks, scan shift, four-state reset check | pass | decap in 94.0% of empty sites; feed points on their own nets' straps and equal to the sign-off's; scan shift through 8 chains in 1,996 cycles; 9 outputs known for 600 cycles; all pass | release-5 own checks |
+| Density fill, every layer | the kit's global bounds | Activ 40.49%, GatPoly 24.27%, Metal1 42.15%, Metal2 38.87%, Metal3 40.52%, Metal4 51.60%, Metal5 56.45%, TopMetal1 51.60%, TopMetal2 46.32% (filler alone); drc passes the kit's density rules | release-5 own checks (`scripts/density.py`), release-5 drc |
+| LVS, routing, antenna | pass | 0 opens, 0 shorts, GDS and database alike; 0 of 61,825 signal nets open, 0 violations; 0 antenna nets | release-5 |
+| Gate-level simulation | every run on the synthesized and final netlists | 24 of 24 | release-5 |
+| Coverage of lines / branches | 90% / 90% | 99.75% / 99.05% | release-5 |
+| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 18 of 20 (90%) | release-5 |
+| Testbench, every run of `make bench` | all pass | 19 of 19, `frame_4096` (one frame of 4,096 columns) among them | bench at 04de576 (and CI on 92260b9) |
+| Memory BIST on the final netlist, PDK's macro models | all 15 pass, planted faults flagged by their macro | all 15 flags clear; faults in u_bank6, u_flag1, u_flag2, u_mask, u_parent flagged by their own macros | bist-final-7 |
+| Hand-off views | each read back by its tool, each check failing on a damaged view | **12 of 15 on release-5**: the three Liberty models fail the arc check on `scan_out[5]` (Status); the selftest was not run on release-5. Release-3's views: 15 of 15, selftest 20 of 20 (handoff-7) | handoff-8, handoff-7 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 passed, 5 not applicable (frozen, rebuilt, levels, faults, record) | release-5 |
+| Release bars, `signoff run --release` | nothing open | not run on release-5 (release-3: SIGNOFF PASS, 30 passed, release-signoff-3) | none |
 
 ## Status
 
 Closed: the specification, interface and design-review documents, the reference model and its cases, the whole RTL
-at full size (frozen at fc28640 with the reasons in the specification's section on the freeze), the self-checking
-testbench (16 runs in `make bench`, each against the model) with coverage and mutants over their bars, the
-constraints of the four modes, the flow from synthesis to a filled GDS with scripted ECO and electrical stages on
-the routed database, the hand-off views with their read-back checks (`make handoff`, `make handoff-selftest`), the
-memory BIST on the final netlist with the PDK's models (`make bist-final`), the own checks, and the tapeout
-checklist in doc/integration.rst, generated from release-3. CI (`make test` on a clean clone of 31ddf1b with an empty HOME) passed 8 of 8 steps in about 2,180 s on a machine about 2.4 times slower than release-4's, beside a router run (1,075 s for dffb44c on the faster machine), the repeat of the placement stages in a second environment among them (equal digests).
+at full size (frozen at fc28640 and changed after it only by 116e186, with the reasons in the specification's
+section on the freeze), the self-checking testbench (19 runs in `make bench`, each against the model) with coverage
+and mutants over their bars, the constraints of the four modes, the flow from synthesis to a filled GDS with
+scripted ECO and electrical stages on the routed database, the memory BIST on the final netlist with the PDK's
+models (`make bist-final`), the own checks, and the tapeout checklist in doc/integration.rst, generated from
+release-5. CI (`make test` on a clean clone with an empty HOME) passed 9 of 9 steps on commit 92260b9 in about 16
+minutes, beside run release-5's first stages, the repeat of the placement stages in a second environment among them
+(equal digests); its synthesized netlist and placements equal release-5's.
 
-The block is signed off by `make signoff` (SIGNOFF PASS, release-3) and the release bars (`signoff run --release`, SIGNOFF PASS, release-signoff-3). signoff/pending is empty.
-Still open, as weaknesses that no check fails, each with its figure and cause:
+The layout of the mended RTL, release-5, is signed off by `make signoff` (SIGNOFF PASS, every own check passing).
+signoff/pending is empty. Still open, each with its figure and cause:
 
-- Runs across environments. Release 1.1's tree repair stage gave one of two results from the same database as the
-  process environment changed (23,098 or 23,099 cells mirrored by `optimize_mirroring`; runs/repeat-2.rst), so a
-  rebuild of release 1.1 elsewhere can give another layout, which is not known to close. Since fe2cb56 no stage
-  runs the mirroring pass and the GDS carries no clock time; `make repeat-check` finds every stage through the
-  global routes, and the finish and GDS stages, equal in two environments (runs/repeat-3.rst), and detailed routing
-  and the antenna stage too (runs/repeat-4.rst, on the slot-tap flow). Not yet compared across environments: the
-  ECO and electrical stages (run B of release 1.2).
-- The layout without the mirroring pass (release-4) misses the specification's clock skew at slow: 0.681 ns against
-  0.6 ns in the own clock report, though the sign-off passes; its setup margin at slow is +0.021 ns. Cause: tree nets
-  across the bank array (run skew-1). The slot taps of 14757cf bring the skew after detailed routing to 0.387 ns on
-  the same placement; the ECO, electrical and later stages, the final skew and the setup margin with this tree are
-  not yet run.
-- Thin setup margin at slow: +0.122 ns (1.4% of the period), on the mask memory's read into the BIST
-  (`u_mask.u_macro/B_DOUT[18]` to `u_mbist.mask_b_data_q[18]`), after the electrical stage's three rounds; the ECO
-  stage left -1.742 ns on gates that its wire estimate did not see.
-- Hold margin at fast: +0.049 ns in every mode, inside the flow's own margin of 0.05 ns (two endpoints), though
-  positive at sign-off.
+- Hand-off views of release-5 (run handoff-8): 12 of 15 read back. The three Liberty models fail the check that
+  every port with a functional budget has an arc from its clock, on `scan_out[5]`: scan chain 5 now ends on
+  `u_bist_pair0.select_q`, a BIST select copy whose output the functional constraints hold at 0 by case analysis,
+  so `scan_out[5]` is constant in the functional mode and the model has no arc. The check takes a port as held only
+  where the case analysis names a port. The model is right; the check needs to take a port as held where the whole
+  design under the mode's constraints holds it constant, and then `make handoff` and `make handoff-selftest` need to
+  be run again on release-5. Until then the hand-off views of release-3 (handoff-7) are the last that passed, and
+  they belong to the RTL with faults 41 to 43.
+- `make bist-final` is not in CI. A bench change (the runs of a06a2c9) broke it unseen until release-5's run; commit
+  04de576 mends it.
+- Clock skew at slow 0.515 ns: inside the specification's 0.6 ns but over its aim of 0.5 ns. The latest pin,
+  `u_line_buffer.write_word_q[37]`, hangs on the clock gate copy `u_line_buffer.u_write_gate.u_gate_copy10`, which
+  the tree stage placed below bank 9 with its sink above it, since it groups a gate's copies by distance and not by
+  slot; its net runs round the array's end. Without that pin the skew on the detailed-routed database was 0.457 ns.
+  Not mended (the fix would split gate groups by slot, as the slot taps already do for the tree).
+- Thin timing margins: setup at slow +0.048 ns (0.6% of the period), on the mask memory's read into the linker
+  (`u_mask.u_macro/B_DOUT[15]` to `u_linker.g_mask[0].word[15]`), after the electrical stage's rounds (the ECO
+  stage left -1.236 ns on gates that its wire estimate did not see); hold at fast +0.044 ns in the shift and capture
+  modes, on the input port `m_axis_rec_tready`, inside the flow's own margin of 0.05 ns though positive at
+  sign-off.
+- The router's GRT-0183 (FastRoute's 3D maze heap underflow) stops the incremental global route after the ECO
+  stage's repair in round 1, on a fanout net of the shift mode's repair; the flow then routes the unrouted nets
+  afresh in a new session (493870a). It is a fault of the tool, worked round, not removed.
+- Runs across environments: every stage through the antenna stage, and the finish and GDS stages, repeat equal in a
+  second environment (runs/repeat-3.rst, repeat-4.rst, and CI's repeat of the placement stages); the ECO and
+  electrical stages have not been compared across environments, and no second run from empty (run B) was made.
+- The release bars (`signoff run --release`) have not been run on release-5, and release-5 is not tagged.
+- The new bench runs' own limits (runs/repair-1.rst): `bist_busy` meets a find in flight only at some start cycles,
+  `frame_4096` is one uniform scene, and the scan cut by `trst_n` in `bist_reset_status` is not judged. The three
+  runs are in `make bench` and CI, not in the sign-off's list of twelve.
 - The equivalence proof of the rtl check is not complete: 95 of 27,027 compare points (lane distance registers
-  among them) rest on 20,000 random cycles, as its note says; gatesim on the final netlist passes, and the equiv
-  check proves all 7,777 registers of the final netlist against the synthesized one.
+  among them) rest on 20,000 random cycles, as its note says; gatesim on the final netlist passes.
 - Testbench probes that the bench does not catch: the BIST command copies' stage removed, or commands that skip the
   copies (a compare read one cycle late is hidden by the solid data background); a select without its copy, and
   copies without reset, which change nothing observable; the check0 stage out of the done count, with no effect; a
   done one cycle early, caught only at the 32 ns tck phase offset, which is not among the sign-off's 12 bench runs.
 - Mutants: three survivors are equivalent by hand arguments that no tool has checked, and three need runs far longer
-  than the bench budget (runs/mutants-2.rst).
-- Size: 40,066 logic cells at LANES 4, 25% over the requirements' estimate of 32,000 (the specification's size
-  section gives the reasons).
+  than the bench budget (runs/mutants-2.rst; the same six mutations survive on release-5's RTL).
+- Size: 40,084 logic cells by the sign-off's rule at LANES 4, 25% over the requirements' estimate of 32,000 (the
+  specification's size section gives the reasons).
 - The capture mode is signed with `rst_n` listed as a crossing of scheme `other` (the reset synchronizer's scan
   bypass), which the sign-off takes on its reason and does not verify; the integration notes require `rst_n` high
   while shifting and capturing.
@@ -157,8 +186,9 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (`.ci/run`): model tests, case regeneration check, the four-state reset check on the RTL, `signoff` lock, design, bench, coverage and mutants, the flow through placement with the early sign-off run and the floorplan check, the grid stage's feed-point check with its planted faults (`make taps-selftest`), and the scan shift through the placed netlist |
-| `make bench` | builds and runs the testbench with Verilator |
+| `make test` | the CI run (`.ci/run`): model tests, case regeneration check, the four-state reset check on the RTL, `signoff` lock, design, bench, coverage and mutants, every run of `make bench`, the flow through placement with the early sign-off run and the floorplan check, the grid stage's feed-point check with its planted faults (`make taps-selftest`), and the scan shift through the placed netlist |
+| `make bench` | builds and runs the testbench with Verilator: 19 runs, the sign-off's twelve and the longer ones (`frame_4096` writes its case under build/bench first) |
+| `make bench-cases` | writes the generated cases that are not committed (the 4,096-column frame) under build/bench |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global and detailed placement, a database per stage |
 | `make route-global` | the clock tree, hold and setup repair, the first global route with a repair on its parasitics (`route-global-first`), then a fresh global route with a second repair, a session each |
 | `make picture` | a small picture of the routed layout before fill (`flow/picture.py`) |

@@ -119,17 +119,33 @@ switch -- $view {
       }
     }
 
-    # an arc for every budgeted port
+    # an arc for every budgeted port, but for a port that the functional constraints hold constant through the
+    # netlist (listed by the model's own session from the full design, flow/handoff_model.tcl)
+    set held_list [file join $views checks held_$corner.txt]
+    if {![file exists $held_list]} {
+      fail "no list of held ports at $held_list"
+      finish
+    }
+    set held {}
+    foreach line [split [string trim [read_text $held_list]] \n] {
+      if {$line ne ""} {
+        dict set held [lindex $line 0] [lindex $line 1]
+      }
+    }
     set arcs 0
+    set constant 0
     dict for {name wanted} [budgeted_ports [file join $views ${design}_func.sdc]] {
       lassign $wanted side clock
       if {[llength [get_timing_edges -from [get_pins block/$clock] -to [get_pins "block/$name"]]]} {
         incr arcs
+      } elseif {[dict exists $held $name]} {
+        incr constant
+        puts "held at [dict get $held $name] by the functional constraints, so no arc: the $side $name"
       } else {
         fail "no arc from $clock to the $side $name"
       }
     }
-    puts "$arcs budgeted ports have their arc from the clock"
+    puts "$arcs budgeted ports have their arc from the clock, $constant are held constant"
 
     # One arc against the full path at this corner, with the mode's clock driver, load and late derates, which the
     # model leaves out; a model written with another corner's delays misses it (the hand-off selftest plants the

@@ -13,6 +13,18 @@ read_sdc flow/sdc/func.sdc
 write_timing_model -scene $corner -library_name ${design}_$cells -cell_name $design \
   [file join $views ${design}_$cells.lib]
 
+# the ports that the functional constraints hold constant, their case analysis traced through the netlist (a scan
+# output whose chain ends on a register held by case analysis, say): the model has no arc to them, and the check
+# takes them as held
+set channel [open [file join $views checks held_$corner.txt] w]
+foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
+  set value [sta::pin_sim_logic_value [sta::find_pin $port]]
+  if {$value in {0 1}} {
+    puts $channel [list $port $value]
+  }
+}
+close $channel
+
 # the full path behind the compared arc, at this corner
 set channel [open [file join $views checks arc_$corner.source] w]
 foreach side {rise fall} {

@@ -24,6 +24,20 @@ def text_of(check):
         return channel.read()
 
 
+def without_held_list(check, corner):
+    """the model unchanged, its corner's list of held ports moved aside until the check has run"""
+    held = view_path(os.path.join("checks", f"held_{corner}.txt"))
+    os.rename(held, held + ".aside")
+    return text_of(check)
+
+
+def restore_held_lists():
+    for corner in ("slow", "typ", "fast"):
+        held = view_path(os.path.join("checks", f"held_{corner}.txt"))
+        if os.path.exists(held + ".aside"):
+            os.replace(held + ".aside", held)
+
+
 def group_end(text, opening):
     depth = 0
     for index in range(opening, len(text)):
@@ -117,6 +131,8 @@ damages = [
     ("liberty_slow", "the arcs of m_axis_pt_tvalid removed", lambda: without_arcs("liberty_slow", "m_axis_pt_tvalid")),
     ("liberty_typ", "the arcs of s_axis_tvalid removed", lambda: without_arcs("liberty_typ", "s_axis_tvalid")),
     ("liberty_fast", "the arcs of tdo removed", lambda: without_arcs("liberty_fast", "tdo")),
+    ("liberty_typ", "its list of ports held by the functional constraints moved aside",
+     lambda: without_held_list("liberty_typ", "typ")),
     ("liberty_fast", "the slow corner's model under the fast name",
      lambda: text_of("liberty_slow").replace(f"{design}_slow_1p08V_125C", f"{design}_fast_1p32V_m40C")),
     ("spef_slow", "the last 40% cut off", lambda: truncate("spef_slow", 0.6)),
@@ -142,5 +158,6 @@ for check, damage, make in damages:
     print(f"{check:12} {verdict:7} {seconds:5.0f} s  {damage}: {reasons[0] if reasons else summary}")
     wrong += passed
     os.remove(path)
+    restore_held_lists()
 print(f"handoff selftest: {'every damaged view failed its check' if not wrong else f'{wrong} damaged views passed'}")
 sys.exit(1 if wrong else 0)

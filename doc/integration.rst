@@ -301,9 +301,10 @@ signoff`` from an empty build folder at commit 92260b9. Its whole sign-off run e
 passed, every mode (``func``, ``bist``, ``shift`` and ``capture``) at every corner among them, and TopMetal2 at
 46.32% of the die from the block's filler alone, inside the kit's 25% to 70%. Every own check and the memory BIST
 with the PDK's models (bist-final-7) pass on the same layout. The release bars (``signoff run --release``) were not
-run on it. The hand-off views of release-5 do not yet pass their checks: the three Liberty models fail the arc
-check on ``scan_out[5]`` (run handoff-8; the README gives the cause). The kit's SRAM layouts are taken by the drc
-check as black boxes and are not checked inside.
+run on it. The hand-off views of release-5 read back 15 of 15 and their selftest catches 21 of 21 damaged views
+(handoff-9). In the functional Liberty models ``scan_out[5]`` has no arc: the functional constraints hold it at 0,
+as scan chain 5 ends on a BIST select copy. The kit's SRAM layouts are taken by the drc check as black boxes and are
+not checked inside.
 
 .. checklist begin
 

@@ -114,12 +114,16 @@ Also run on this layout
   Commit 04de576 mends both in the script and the bench, changes no design file, and the run above is at that
   commit, on release-5's netlist. CI does not run ``make bist-final``, so the break went unseen from the bench's new
   runs (a06a2c9) to this run.
-- ``make handoff`` on the final database (run handoff-8): 12 of 15 views read back; **the three Liberty models
-  fail** the check that every budgeted port has an arc from its clock: no arc from ``clk`` to ``scan_out[5]``. Scan
-  chain 5 ends on ``u_bist_pair0.select_q``, a BIST select copy, whose output the functional constraints hold at 0 by
-  case analysis (the select is 0 whenever the BIST is idle), so in the functional mode ``scan_out[5]`` is a constant
-  and the model rightly has no arc. The check counts only case analysis on ports as holding a port, not on a
-  register's output. Not mended in this session: the check should take a port as held where the full design under
-  the mode's constraints holds it constant; ``make handoff-selftest`` was not run on this layout.
+- ``make handoff`` on the final database (run handoff-8, at commit 04de576's hand-off scripts): 12 of 15 views read
+  back; the three Liberty models failed the check that every budgeted port has an arc from its clock: no arc from
+  ``clk`` to ``scan_out[5]``. Scan chain 5 ends on ``u_bist_pair0.select_q``, a BIST select copy, whose output the
+  functional constraints hold at 0 by case analysis (the select is 0 whenever the BIST is idle), so in the functional
+  mode ``scan_out[5]`` is a constant and the model rightly has no arc; the check took only case analysis on ports as
+  holding a port. Commit cce69e1 has the model's own session list the ports that the functional constraints hold
+  constant through the netlist (``checks/held_CORNER.txt``), and the check takes a port without an arc as held only
+  if listed there (a missing list fails); commit 942222c adds to the selftest the list moved aside. Run handoff-9, at
+  942222c on the same layout: ``make handoff`` 15 of 15 read back (``scan_out[5]`` reported as held at 0 at each
+  corner; 189 budgeted ports with their arc; the port model's arc to ``m_axis_pt_tvalid`` within +1.0% of the full
+  path at each corner), and ``make handoff-selftest`` caught 21 of 21 damaged views.
 - Not run: the release bars (``signoff run --release``), a second run in another environment compared stage by
   stage, and the repeat-check of the ECO and electrical stages.

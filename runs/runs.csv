@@ -100,3 +100,4 @@ repair-1,testbench runs for three faults of the frozen RTL (make bench),,,,,,,,b
 release-5,make signoff from an empty folder in a clean clone of 92260b9 (RTL of 116e186; flow of 493870a),0.048,0,0.044,0,0,1051980,,SIGNOFF PASS 29 passed and every own check passes (skew 0.515 ns slow 0.321 fast); ECO left -1.236 ns and took the GRT-0183 fallback in round 1; electrical 111 then 9 then 0 drivers to +0.048 ns; 3 h 44 min from empty to the GDS; an earlier try at 116e186 stopped on GRT-0183 and was lost with its machine in the electrical stage
 bist-final-7,memory BIST with the PDK's macro models on the final netlist,,,,,,,,release-5 netlist with the script and bench of 04de576: all 15 flags clear; faults in u_bank6 u_flag1 u_flag2 u_mask u_parent flagged by their own macros alone; 1233 s; before 04de576 it stopped on its own guard (18 lines rewritten for Icarus where 16 expected) and then on compiling
 handoff-8,hand-off views,,,,,,,,release-5 final database: 12 of 15 views read back; the three Liberty models FAIL (no arc from clk to scan_out[5]: chain 5 ends on u_bist_pair0.select_q which the functional constraints hold at 0 by case analysis; the check counts only ports under case analysis as held); handoff-selftest not run
+handoff-9,hand-off views,,,,,,,,release-5 final database with the hand-off scripts of 942222c (held ports listed by the model's session): 15 of 15 views read back (scan_out[5] held at 0 so no arc; 189 budgeted ports with their arc; clk to m_axis_pt_tvalid arc +1.0% at slow typical and fast); selftest 21 of 21 damaged views caught (the held list moved aside among them)

@@ -23,9 +23,9 @@ sign-off and the own checks.
 Verdict: **signed off by `make signoff`.** The whole sign-off run ends in SIGNOFF PASS (29 checks passed, 5 not
 applicable: frozen, rebuilt, levels, faults, record), every own check passes on the same layout, and `make
 bist-final` passes on its final netlist (run bist-final-7, with the script and bench of commit 04de576, which change no
-design file). signoff/pending is empty. Open on this layout: the hand-off views' check fails on the three Liberty
-models (run handoff-8, under Status), so the hand-off views of release-5 are not released; the release bars were not
-run.
+design file). signoff/pending is empty. The hand-off views of release-5 read back 15 of 15, and their selftest catches 21 of 21
+damaged views (run handoff-9, with the hand-off scripts of 942222c, which change no design file or flow stage). The
+release bars were not run.
 
 It changes from release 1.1's layout (release-3) as follows:
 
@@ -110,7 +110,7 @@ ran in one go at commit 92260b9; every stage and the sign-off are its own. The t
 | Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 18 of 20 (90%) | release-5 |
 | Testbench, every run of `make bench` | all pass | 19 of 19, `frame_4096` (one frame of 4,096 columns) among them | bench at 04de576 (and CI on 92260b9) |
 | Memory BIST on the final netlist, PDK's macro models | all 15 pass, planted faults flagged by their macro | all 15 flags clear; faults in u_bank6, u_flag1, u_flag2, u_mask, u_parent flagged by their own macros | bist-final-7 |
-| Hand-off views | each read back by its tool, each check failing on a damaged view | **12 of 15 on release-5**: the three Liberty models fail the arc check on `scan_out[5]` (Status); the selftest was not run on release-5. Release-3's views: 15 of 15, selftest 20 of 20 (handoff-7) | handoff-8, handoff-7 |
+| Hand-off views | each read back by its tool, each check failing on a damaged view | 15 of 15 read back (the capture SDC among them; `scan_out[5]`, held at 0 by the functional constraints, has no arc and is reported as held), the port model's arc within 1.0% of the full path at each corner; 21 of 21 damaged views caught. The first try, handoff-8, failed the three Liberty checks on `scan_out[5]` before the check knew held ports | handoff-9 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 passed, 5 not applicable (frozen, rebuilt, levels, faults, record) | release-5 |
 | Release bars, `signoff run --release` | nothing open | not run on release-5 (release-3: SIGNOFF PASS, 30 passed, release-signoff-3) | none |
 
@@ -120,23 +120,21 @@ Closed: the specification, interface and design-review documents, the reference 
 at full size (frozen at fc28640 and changed after it only by 116e186, with the reasons in the specification's
 section on the freeze), the self-checking testbench (19 runs in `make bench`, each against the model) with coverage
 and mutants over their bars, the constraints of the four modes, the flow from synthesis to a filled GDS with
-scripted ECO and electrical stages on the routed database, the memory BIST on the final netlist with the PDK's
-models (`make bist-final`), the own checks, and the tapeout checklist in doc/integration.rst, generated from
-release-5. CI (`make test` on a clean clone with an empty HOME) passed 9 of 9 steps on commit 92260b9 in about 16
-minutes, beside run release-5's first stages, the repeat of the placement stages in a second environment among them
-(equal digests); its synthesized netlist and placements equal release-5's.
+scripted ECO and electrical stages on the routed database, the hand-off views with their read-back checks (`make
+handoff`, `make handoff-selftest`), the memory BIST on the final netlist with the PDK's models (`make bist-final`),
+the own checks, and the tapeout checklist in doc/integration.rst, generated from release-5. CI (`make test` on a
+clean clone with an empty HOME) passed 9 of 9 steps on commit 92260b9 in about 16 minutes, beside run release-5's
+first stages, the repeat of the placement stages in a second environment among them (equal digests); its synthesized
+netlist and placements equal release-5's.
 
 The layout of the mended RTL, release-5, is signed off by `make signoff` (SIGNOFF PASS, every own check passing).
 signoff/pending is empty. Still open, each with its figure and cause:
 
-- Hand-off views of release-5 (run handoff-8): 12 of 15 read back. The three Liberty models fail the check that
-  every port with a functional budget has an arc from its clock, on `scan_out[5]`: scan chain 5 now ends on
-  `u_bist_pair0.select_q`, a BIST select copy whose output the functional constraints hold at 0 by case analysis,
-  so `scan_out[5]` is constant in the functional mode and the model has no arc. The check takes a port as held only
-  where the case analysis names a port. The model is right; the check needs to take a port as held where the whole
-  design under the mode's constraints holds it constant, and then `make handoff` and `make handoff-selftest` need to
-  be run again on release-5. Until then the hand-off views of release-3 (handoff-7) are the last that passed, and
-  they belong to the RTL with faults 41 to 43.
+- The hand-off check of the Liberty models was changed on release-5 (cce69e1): its first run there (handoff-8)
+  failed on `scan_out[5]`, which the functional constraints hold at 0 (scan chain 5 now ends on the BIST select copy
+  `u_bist_pair0.select_q`), and the check now takes a port without an arc as held where the model's own session
+  finds it constant under those constraints. That list comes from the same session that writes the model, so the
+  check rests on the session's case analysis for such ports; the selftest shows it fails without the list.
 - `make bist-final` is not in CI. A bench change (the runs of a06a2c9) broke it unseen until release-5's run; commit
   04de576 mends it.
 - Clock skew at slow 0.515 ns: inside the specification's 0.6 ns but over its aim of 0.5 ns. The latest pin,

@@ -137,8 +137,9 @@ pin with its edge, layer and shape, the supply straps, the unconnected ports and
      - timing model of the ports from the ``func`` mode, one per corner, each written in a session that holds that
        corner alone (with several corners loaded a fast model can take the slow clock-to-output)
      - ``liberty_slow``, ``_typ``, ``_fast`` (OpenSTA): reads without a warning, links with every port, an arc from its
-       clock to every budgeted port, and at its own corner the ``clk`` to ``m_axis_pt_tvalid`` arc within 2% of the
-       full path
+       clock to every budgeted port but those that the ``func`` constraints hold constant through the netlist
+       (``scan_out[5]`` on release-5, whose chain ends on a BIST select copy held at 0), and at its own corner the
+       ``clk`` to ``m_axis_pt_tvalid`` arc within 2% of the full path
    * - ``noddy_clu_typ.spef``, ``noddy_clu_slow.spef``, ``noddy_clu_fast.spef``
      - parasitics of one extraction with the kit's rules, at slow and fast with ``C_UNIT`` 1.12 and 0.88 pF
      - ``spef_slow``, ``_typ``, ``_fast`` (OpenSTA): reads without a warning, every driver with a load annotated

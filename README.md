@@ -124,8 +124,9 @@ scripted ECO and electrical stages on the routed database, the hand-off views wi
 handoff`, `make handoff-selftest`), the memory BIST on the final netlist with the PDK's models (`make bist-final`),
 the own checks, and the tapeout checklist in doc/integration.rst, generated from release-5. CI (`make test` on a
 clean clone with an empty HOME) passed 9 of 9 steps on commit 92260b9 in about 16 minutes, beside run release-5's
-first stages, the repeat of the placement stages in a second environment among them (equal digests); its synthesized
-netlist and placements equal release-5's.
+first stages, and on commit 4f8bd13 in about 26 minutes, beside the hand-off runs (later commits change hand-off
+scripts and documents only), the repeat of the placement stages in a second environment among them (equal digests);
+its synthesized netlist and placements equal release-5's.
 
 The layout of the mended RTL, release-5, is signed off by `make signoff` (SIGNOFF PASS, every own check passing).
 signoff/pending is empty. Still open, each with its figure and cause:

@@ -17,15 +17,15 @@ edge, and the standard cells coloured by unit. Earlier layouts' pictures are in 
 
 Release-5 is the layout of the mended RTL (commit 116e186, design review findings 41 to 43), made from synthesis on
 by the flow of commit 493870a: `make signoff` in a clean clone of commit 92260b9 (whose commits after 493870a change
-documents only) with build/ linked to an empty folder, from 12:43 to 17:30 on 2026-12-25 (runs/release-5.rst): 3 h 44 min to the filled GDS, then the
-sign-off and the own checks.
+documents only) with build/ linked to an empty folder, from 12:43 to 17:30 on 2026-12-25 (runs/release-5.rst): 3 h
+44 min to the filled GDS, then the sign-off and the own checks.
 
 Verdict: **signed off by `make signoff`.** The whole sign-off run ends in SIGNOFF PASS (29 checks passed, 5 not
 applicable: frozen, rebuilt, levels, faults, record), every own check passes on the same layout, and `make
-bist-final` passes on its final netlist (run bist-final-7, with the script and bench of commit 04de576, which change no
-design file). signoff/pending is empty. The hand-off views of release-5 read back 15 of 15, and their selftest catches 21 of 21
-damaged views (run handoff-9, with the hand-off scripts of 942222c, which change no design file or flow stage). The
-release bars were not run.
+bist-final` passes on its final netlist (run bist-final-7, with the script and bench of commit 04de576, which change
+no design file). signoff/pending is empty. The hand-off views of release-5 read back 15 of 15, and their selftest
+catches 21 of 21 damaged views (run handoff-9, with the hand-off scripts of 942222c, which change no design file or
+flow stage). The release bars were not run.
 
 It changes from release 1.1's layout (release-3) as follows:
 
